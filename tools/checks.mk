@@ -213,3 +213,15 @@ check-clocks-%: $$(call check_own,$$(FLAT_INPUTS) $$(FLAT_LIBS_$$*))
 .PHONY: test-checks
 test-checks:
 	$(PYTHON) -m pytest -q tests/test_checks.py
+
+# one line per instance of a saved stage database, for the cell classes; the stem is
+# LEVEL/VARIANT/STAGE, and a dump is made again when its database or the script is newer
+CELL_CLASS_THREADS ?= 2
+cell_class_db = build/$(firstword $(subst /, ,$(1)))/flow/results/asap7/$(1).odb
+
+$(CHECKS)/cell_classes/%.tsv: check-placed-inputs scripts/cell_classes.tcl
+	@$(call check_require,$(call cell_class_db,$*))
+	mkdir -p $(@D)
+	test -f $@ -a $@ -nt $(call cell_class_db,$*) -a $@ -nt scripts/cell_classes.tcl || { \
+	CLASSES_DB=$(call cell_class_db,$*) CLASSES_DUMP=$@ laypnr -exit -no_init -threads $(CELL_CLASS_THREADS) \
+	    scripts/cell_classes.tcl > $(basename $@).log 2>&1 || { tail -5 $(basename $@).log; exit 1; }; }
