@@ -272,6 +272,31 @@ ir-top:
 	$(call flow,oic_top) run RUN_SCRIPT=$(CURDIR)/flow/scripts/ir_report.tcl RUN_LOG_NAME_STEM=ir_$(IR_STAGE) \
 		IR_STAGE=$(IR_STAGE) IR_VOLTAGE=0.63
 
+# Cells of the final layout by the stage and step that added them, with area and their share of
+# the workload's power at the typical corner from sign-off's table. The counts are held to the
+# stage report's and to synthesis'; CELL_CLASS_SIGNOFF= leaves the power out.
+CHECKS ?= build/checks
+CELL_CLASS_SIGNOFF ?= build/signoff
+CELL_CLASS_STAGES := base/1_synth base/2_floorplan base/3_3_place_gp base/3_4_place_resized base/3_place \
+	base/4_cts base/5_1_grt base/6_final eco/6_final
+cell_class_power = $(if $(CELL_CLASS_SIGNOFF),--power $(CELL_CLASS_SIGNOFF)/$(1)/power/instances.tsv \
+	--signoff-report $(CELL_CLASS_SIGNOFF)/$(1)/report.json)
+
+define cell_class_rules
+.PHONY: cell-classes-$(1)
+cell-classes-$(1): $(foreach stage,$(CELL_CLASS_STAGES),$(CHECKS)/cell_classes/$(1)/$(stage).tsv)
+	$(PYTHON) scripts/cell_classes.py --level $(1) --dumps $(CHECKS)/cell_classes/$(1) $(call cell_class_power,$(1)) \
+		$(foreach stage,4_cts 5_1_grt 6_final,--stage-report build/$(1)/flow/logs/asap7/$(1)/base/report_$(stage).log) \
+		--synthesis build/$(1)/synth/cell_stats.json --rst $(CHECKS)/cell_classes_$(1).rst --csv $(CHECKS)/cell_classes_$(1).csv
+endef
+$(foreach level,$(LEVELS),$(eval $(call cell_class_rules,$(level))))
+
+.PHONY: cell-classes test-cell-classes
+cell-classes: $(foreach level,$(LEVELS),cell-classes-$(level))
+
+test-cell-classes:
+	$(PYTHON) -m pytest -q tests/test_cell_classes.py
+
 # pictures of the placed and routed levels, about 1000 pixels wide
 .PHONY: pictures pictures-routed
 pictures: $(call stage_target,tile,placed_picture) $(call stage_target,top,placed_picture)
