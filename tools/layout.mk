@@ -10,3 +10,8 @@ export CLOCK_TREE_LIMITS = -max_skew $$(CLOCK_SKEW_LIMIT) -max_slew $$(CLOCK_SLE
 # the router's hold repair also pads ends that already meet the margin; an ECO keeps to those
 # that miss it
 export ECO_HOLD_REPAIR_OPTIONS = -hold_missed_only
+
+# the tool's own settings for the top, sourced once its floorplan is made; the file joins the
+# top's floorplan key
+export LAYOUT_TOOL_SETTINGS = $(CURDIR)/tools/layout_settings.tcl
+LAYOUT_TOOL_SETTINGS_FILES := tools/layout_settings.tcl
