@@ -64,7 +64,15 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS_DIR)/clock_tree_repair.tcl
 export LEVEL_SDC = $(SDC_FILE)
 export SETUP_SLACK_MARGIN = 5
-export HOLD_SLACK_MARGIN = 10
+
+# Hold is repaired once, at global route, where the clock's routes are known. The tree's estimate
+# draws the clock wires without their routes, and the global routes brought the registers' clock
+# 8 ps later on average and up to 19 ps, so hold repaired after the tree was partly wasted and
+# partly undone. The margin covers what release 1.0 measured between the steps: the routed hold
+# slack read 0.7 ps below global route's, and sign-off's 0.1 ps below the flow's. The ECO stage
+# pads the ends that still miss after routing.
+export CTS_HOLD_REPAIR = 0
+export HOLD_SLACK_MARGIN = 3
 
 # finishing: the tile's layout goes into the top's GDS, and M8 and M9 get a resistance for the
 # drop analysis

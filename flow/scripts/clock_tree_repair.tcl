@@ -185,8 +185,12 @@ read_sdc $::env(LEVEL_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# setup and hold at both corners, with a margin for hold
-repair_timing -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+# setup at both corners, and hold with a margin unless the level repairs hold at global route alone
+if { [env_var_equals CTS_HOLD_REPAIR 0] } {
+  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
+} else {
+  repair_timing -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+}
 detailed_placement
 check_placement -verbose
 

@@ -31,3 +31,8 @@ set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" [expr { double($core_margin) 
   [expr { double($core_margin + $core_width) / $dbu }] [expr { double($core_margin + $core_height) / $dbu }]]
 puts [format "Top cell area %.1f um2 with scan flops, macros %.1f um2, spine %.2f um, die %s, aspect %.2f." \
   $cell_area $macro_area [expr { double($spine) / $dbu }] $::env(DIE_AREA) [expr { double($die_width) / $die_height }]]
+
+# the place-and-route tool's own settings, which the database keeps through every stage
+if { [info exists ::env(LAYOUT_TOOL_SETTINGS)] } {
+  source $::env(LAYOUT_TOOL_SETTINGS)
+}
