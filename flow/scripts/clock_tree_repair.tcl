@@ -178,6 +178,9 @@ dict for {key memory} $memories {
     [expr { double([dict get $memory distance]) / [$block getDbUnitsPerMicron] }] $best_gap]
 }
 
+# scan chains by clock leaf, before hold repair sees their links
+source [file join $::env(FLOW_SCRIPTS_DIR) scan_order.tcl]
+
 # Port budgets follow the tree: the constraints, read again with the tree built, count port
 # delays from the registers' mean clock arrival.
 set ::clock_tree_built 1
