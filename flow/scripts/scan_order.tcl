@@ -151,25 +151,71 @@ if { $on_chain != [dict size $source_of] } {
   error "[expr { [dict size $source_of] - $on_chain }] scan flops are on no chain from a scan input"
 }
 
-# Nearest neighbour first, then 2-opt. The first and last stops never move, because they sit
-# beside the chain's port buffers.
-proc short_path { points } {
-  set count [llength $points]
+# the clock nets from the root down to a leaf, through buffers, inverters and clock gates
+proc clock_path { leaf } {
+  set nets {}
+  set net $leaf
+  while { $net != "NULL" && [llength $nets] < 64 } {
+    set nets [linsert $nets 0 $net]
+    if { [llength [$net getBTerms]] } {
+      break
+    }
+    set driver [driver_iterm $net]
+    if { $driver == "NULL" } {
+      break
+    }
+    set source [$driver getInst]
+    set clock_input [$source findITerm CLK]
+    if { $clock_input == "NULL" && [is_repeater $source] } {
+      set clock_input [repeater_input $source]
+    }
+    if { $clock_input == "NULL" } {
+      break
+    }
+    set net [$clock_input getNet]
+  }
+  return $nets
+}
+
+# levels of the clock tree below the deepest net that two leaves share
+proc divergence { path_a path_b } {
+  set shared 0
+  foreach a $path_a b $path_b {
+    if { $a != $b } {
+      break
+    }
+    incr shared
+  }
+  return [expr { max([llength $path_a], [llength $path_b]) - $shared }]
+}
+
+proc distance_costs { points } {
+  set costs {}
+  foreach a $points {
+    lappend costs [lmap b $points { distance $a $b }]
+  }
+  return $costs
+}
+
+# Nearest neighbour, then 2-opt, over the stops of a cost matrix. The first stop is the start and
+# the last one the end, and neither moves.
+proc short_path { costs } {
+  set count [llength $costs]
   set path [list 0]
   set left {}
   for { set index 1 } { $index < $count - 1 } { incr index } {
     lappend left $index
   }
   while { [llength $left] } {
-    set here [lindex $points [lindex $path end]]
+    set row [lindex $costs [lindex $path end]]
     set best 0
-    set best_distance -1
+    set best_cost -1
     set position 0
     foreach index $left {
-      set gap [distance $here [lindex $points $index]]
-      if { $best_distance < 0 || $gap < $best_distance } {
+      set cost [lindex $row $index]
+      if { $best_cost < 0 || $cost < $best_cost } {
         set best $position
-        set best_distance $gap
+        set best_cost $cost
       }
       incr position
     }
@@ -184,14 +230,16 @@ proc short_path { points } {
   for { set pass 0 } { $improved && $pass < 50 } { incr pass } {
     set improved 0
     for { set i 1 } { $i < $count - 2 } { incr i } {
-      set a [lindex $points [lindex $path [expr { $i - 1 }]]]
-      set b [lindex $points [lindex $path $i]]
+      set a [lindex $path [expr { $i - 1 }]]
+      set b [lindex $path $i]
       for { set j [expr { $i + 1 }] } { $j < $count - 1 } { incr j } {
-        set c [lindex $points [lindex $path $j]]
-        set d [lindex $points [lindex $path [expr { $j + 1 }]]]
-        if { [distance $a $c] + [distance $b $d] < [distance $a $b] + [distance $c $d] } {
+        set c [lindex $path $j]
+        set d [lindex $path [expr { $j + 1 }]]
+        set old [expr { [lindex $costs $a $b] + [lindex $costs $c $d] }]
+        set new [expr { [lindex $costs $a $c] + [lindex $costs $b $d] }]
+        if { $new < $old } {
           set path [lreplace $path $i $j {*}[lreverse [lrange $path $i $j]]]
-          set b [lindex $points [lindex $path $i]]
+          set b [lindex $path $i]
           set improved 1
         }
       }
@@ -200,45 +248,56 @@ proc short_path { points } {
   return $path
 }
 
-# flops of one leaf from an entry point, nearest first
-proc order_group { flops entry pinned_first pinned_last } {
-  set order {}
-  if { $pinned_first != "" } {
-    lappend order $pinned_first
-    set entry [inst_center $pinned_first]
-  }
-  set left {}
+proc centroid { flops } {
+  set x 0
+  set y 0
   foreach inst $flops {
-    if { $inst != $pinned_first && $inst != $pinned_last } {
-      lappend left $inst
+    lassign [inst_center $inst] dx dy
+    incr x $dx
+    incr y $dy
+  }
+  return [list [expr { $x / [llength $flops] }] [expr { $y / [llength $flops] }]]
+}
+
+# flops of one leaf on a short path from the entry point, or the chain's first flop, towards the
+# exit point, or the chain's last flop
+proc order_group { flops entry exit first last } {
+  set stops {}
+  set points {}
+  if { $first != "" } {
+    lappend stops $first
+    lappend points [inst_center $first]
+  } else {
+    lappend stops ""
+    lappend points $entry
+  }
+  foreach inst $flops {
+    if { $inst != $first && $inst != $last } {
+      lappend stops $inst
+      lappend points [inst_center $inst]
     }
   }
-  while { [llength $left] } {
-    set best 0
-    set best_distance -1
-    set position 0
-    foreach inst $left {
-      set gap [distance $entry [inst_center $inst]]
-      if { $best_distance < 0 || $gap < $best_distance } {
-        set best $position
-        set best_distance $gap
-      }
-      incr position
-    }
-    lappend order [lindex $left $best]
-    set entry [inst_center [lindex $left $best]]
-    set left [lreplace $left $best $best]
+  if { $last != "" } {
+    lappend stops $last
+    lappend points [inst_center $last]
+  } else {
+    lappend stops ""
+    lappend points $exit
   }
-  if { $pinned_last != "" } {
-    lappend order $pinned_last
+  set order {}
+  foreach position [short_path [distance_costs $points]] {
+    if { [lindex $stops $position] != "" } {
+      lappend order [lindex $stops $position]
+    }
   }
   return $order
 }
 
-# Each chain visits its clock leaves in turn, so that a link crosses leaves only where the path
+# Each chain visits its clock leaves in turn, so that a link crosses leaves only where the chain
 # moves on to the next leaf. The chain's first flop opens the first leaf and its last flop closes
 # the last one, so the port buffers and the synchronizer rule at the ends still hold. Where both
 # hang on one leaf, the last flop stands alone at the end.
+array set leaf_paths {}
 set shared_before 0
 set shared_after 0
 set length_before 0
@@ -252,41 +311,56 @@ dict for {index chain} $chains {
   set first [lindex $chain 0]
   set last [lindex $chain end]
   set groups [dict create start {}]
+  set group_leaf [dict create start [clock_leaf $first] end [clock_leaf $last]]
   foreach inst $chain {
-    set key [clock_leaf $inst]
+    set leaf [clock_leaf $inst]
+    if { ![info exists leaf_paths($leaf)] } {
+      set leaf_paths($leaf) [clock_path $leaf]
+    }
+    set key $leaf
     if { $inst == $last } {
       set key end
     } elseif { $key == [clock_leaf $first] } {
       set key start
+    } else {
+      dict set group_leaf $key $leaf
     }
     dict lappend groups $key $inst
   }
   set keys [concat start [lsearch -all -inline -not -regexp [dict keys $groups] {^(start|end)$}] end]
-  set points {}
-  foreach key $keys {
-    set x 0
-    set y 0
-    foreach inst [dict get $groups $key] {
-      lassign [inst_center $inst] dx dy
-      incr x $dx
-      incr y $dy
+  set points [lmap key $keys { centroid [dict get $groups $key] }]
+
+  # The leaves are visited on a short path in which a step between leaves that part higher in the
+  # tree than their parent costs as much as 5 um of wire for each level. Leaves of one parent share
+  # most of their clock path, and a link between them rarely needs hold repair, while a link
+  # between far branches sees their full skew and variation.
+  set branch_cost [expr { 5 * $dbu }]
+  set costs {}
+  foreach a $keys point_a $points {
+    set row {}
+    foreach b $keys point_b $points {
+      set levels [divergence $leaf_paths([dict get $group_leaf $a]) $leaf_paths([dict get $group_leaf $b])]
+      lappend row [expr { [distance $point_a $point_b] + max(0, $levels - 1) * $branch_cost }]
     }
-    set size [llength [dict get $groups $key]]
-    lappend points [list [expr { $x / $size }] [expr { $y / $size }]]
+    lappend costs $row
   }
 
   set order {}
   set entry [inst_center $first]
-  foreach position [short_path $points] {
+  set path [short_path $costs]
+  foreach position $path next [lrange $path 1 end] {
     set key [lindex $keys $position]
-    set flops [dict get $groups $key]
-    set pinned_first [expr { $key == "start" ? $first : "" }]
-    set pinned_last [expr { $key == "end" ? $last : "" }]
-    set order [concat $order [order_group $flops $entry $pinned_first $pinned_last]]
+    set exit [expr { $next == "" ? "" : [lindex $points $next] }]
+    set group_first [expr { $key == "start" ? $first : "" }]
+    set group_last [expr { $key == "end" ? $last : "" }]
+    set order [concat $order [order_group [dict get $groups $key] $entry $exit $group_first $group_last]]
     set entry [inst_center [lindex $order end]]
   }
   if { [llength $order] != [llength $chain] || [lsort $order] != [lsort $chain] } {
     error "scan chain $index lost flops in its new order"
+  }
+  if { [lindex $order 0] != $first || [lindex $order end] != $last } {
+    error "scan chain $index changed its ends"
   }
   if { [llength $order] > 600 } {
     error "scan chain $index has [llength $order] flops, more than 600"
