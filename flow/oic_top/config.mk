@@ -59,7 +59,11 @@ export MEMORY_CLOCK_BUFFERS = BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_
 export CTS_ARGS = -root_buf BUFx16f_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
                   -apply_ndr half $(CLOCK_TREE_LIMITS)
 export CLOCK_SKEW_LIMIT = 20
-export CLOCK_SLEW_LIMIT = 40
+
+# The sinks' clock slew is bounded at 55 ps at the slow corner, which keeps the typical corner
+# under sign-off's 60 ps. At 40 ps the tree took 539 buffers and 4.25 mW of the workload's 15.5
+# mW; at 55 ps it took 461 and 3.45 mW, with the same setup, hold and clock checks passing.
+export CLOCK_SLEW_LIMIT = 55
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS_DIR)/clock_tree_repair.tcl
 export LEVEL_SDC = $(SDC_FILE)
