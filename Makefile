@@ -379,11 +379,14 @@ signoff: layout
 	$(MAKE) --no-print-directory -k checks check-floorplan eq-oic_tile-final eq-oic_top-final || status=1; \
 	exit $$status
 
+# SIGNOFF_FLAGS=--release applies the release bars, under which nothing may be open
+SIGNOFF_FLAGS ?=
+
 signoff-tile:
-	signoff run signoff/oic_tile.toml -j $(SIGNOFF_CORES)
+	signoff run signoff/oic_tile.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
 signoff-top:
-	signoff run signoff/oic_top.toml -j $(SIGNOFF_CORES)
+	signoff run signoff/oic_top.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
 # the checks that run on every landing; the README names this target
 .PHONY: ci
