@@ -33,7 +33,8 @@ floorplan_scripts_oic_tile := $(addprefix flow/scripts/,scan_cells.tcl scan_repl
 floorplan_scripts_oic_top := $(addprefix flow/scripts/,scan_cells.tcl scan_replace.tcl pins.tcl \
 	top_layout.tcl top_outline.tcl top_pins.tcl top_macros.tcl top_pdn.tcl tapcell.tcl) $(LAYOUT_TOOL_SETTINGS_FILES)
 place_scripts_oic_tile := $(addprefix flow/scripts/,pins.tcl registers.tcl bit_slices.tcl scan_stitch.tcl)
-place_scripts_oic_top := $(addprefix flow/scripts/,pins.tcl registers.tcl top_layout.tcl top_registers.tcl scan_stitch.tcl)
+place_scripts_oic_top := $(addprefix flow/scripts/,pins.tcl registers.tcl top_layout.tcl top_registers.tcl scan_stitch.tcl \
+	scan_enable_tree.tcl)
 cts_scripts := $(addprefix flow/scripts/,clock_tree_setup.tcl scan_order.tcl clock_tree_repair.tcl)
 final_scripts := flow/scripts/upper_layer_rc.tcl
 eco_scripts := flow/scripts/eco.tcl

@@ -48,6 +48,18 @@ export PRE_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS_DIR)/top_registers.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS_DIR)/scan_stitch.tcl
 export PLACE_DENSITY = 0.60
 
+# The scan_en tree replaces global placement's buffers once the chains are stitched, ahead of
+# repair. A buffer drives at most 32 loads within a box 150 um around (width plus height), and
+# the repeaters from the port stand as far apart. The box is widened only for a level of branches
+# that would drive fewer than four loads each. This keeps the tree's slews under Liberty's 320 ps
+# at the slow corner on the placement's wire estimate.
+export PRE_RESIZE_TCL = $(FLOW_SCRIPTS_DIR)/scan_enable_tree.tcl
+export SCAN_ENABLE_LOADS = 32
+export SCAN_ENABLE_SPAN = 150
+export SCAN_ENABLE_ROOT_BUFFER = BUFx16f_ASAP7_75t_L
+export SCAN_ENABLE_BRANCH_BUFFER = BUFx12f_ASAP7_75t_L
+export SCAN_ENABLE_LEAF_BUFFER = BUFx4_ASAP7_75t_L
+
 # clock tree
 # The memories' clock pins come off the clock net before the tree is built, and afterwards each
 # memory gets a buffer of its own at the depth of the register leaves; the tiles stay on the net
