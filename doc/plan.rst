@@ -928,6 +928,19 @@ top at least one of its own chains and shares the rest in proportion to the
 flops, so the ``clk_reg`` domain has a chain of its own. The floorplan check
 fails a chain of more than 600 flops.
 
+Chains are stitched by location after placement and reordered once the clock
+tree is built, so that the flops of one clock leaf follow each other and the
+leaves are visited on a short path. Neighbours in a chain then share their
+clock path, and a scan link needs little or no hold padding. Each chain keeps
+its flops and its ends.
+
+``scan_en`` reaches some 7,200 SE pins at the top. Its distribution is built
+from the port, not left to repair: a root buffer at the port, repeaters at
+most 150 um apart, branches, and leaf buffers that each drive at most 32
+loads within 150 um, about 245 buffers in at most 8 levels. The tree's own
+delay covers hold at the SE pins, and its slews stay within Liberty's limits
+at the slow corner. In ``shift`` mode it has 3.0 ns of the 10 ns period.
+
 
 Budgets and risks
 =================
