@@ -302,6 +302,136 @@ its cell count where the stage gave no area.
      - 0
      - 2,038.6 and 7,389.3 um²
      - `019-release-signoff.rst`_
+   * - 29
+     - top, release 1.0's settings
+     - global route
+     - +17.6
+     - 0
+     - +9.9
+     - \-
+     - \-
+     - 56,325 cells
+     - `021-top-buffering-trials.rst`_
+   * - 30
+     - top, no repeaters against switching neighbours
+     - global route
+     - +26.8
+     - 0
+     - +10.0
+     - \-
+     - \-
+     - 41,577 cells
+     - `021-top-buffering-trials.rst`_
+   * - 31
+     - top, as 30, placement keeps no repair
+     - global route
+     - +14.1
+     - 0
+     - +10.0
+     - \-
+     - \-
+     - 40,156 cells
+     - `021-top-buffering-trials.rst`_
+   * - 32
+     - top, as 30, hold margin 3 ps
+     - global route
+     - +17.9
+     - 0
+     - +4.3
+     - \-
+     - \-
+     - 40,768 cells
+     - `021-top-buffering-trials.rst`_
+   * - 33
+     - top, as 32, hold at global route alone
+     - ECO stage, sign-off timing and power
+     - +17.1
+     - 0
+     - +2.9
+     - \-
+     - 0
+     - 39,389 cells
+     - `021-top-buffering-trials.rst`_
+   * - 34
+     - top, as 33, hold delay cells free
+     - global route
+     - +34.2
+     - 0
+     - +7.6
+     - \-
+     - \-
+     - 40,698 cells
+     - `021-top-buffering-trials.rst`_
+   * - 35
+     - top, as 34, delay cells kept for hold
+     - global route
+     - +34.2
+     - 0
+     - +7.6
+     - \-
+     - \-
+     - 40,698 cells
+     - `021-top-buffering-trials.rst`_
+   * - 36
+     - top and tile, scan order by clock leaf
+     - global route
+     - +25.7, +7.5
+     - 0
+     - +10.1, +14.0
+     - \-
+     - \-
+     - 53,978 and 12,028 cells
+     - `021-top-buffering-trials.rst`_
+   * - 37
+     - top, planned scan_en tree
+     - routed
+     - +26.5
+     - 0
+     - +7.0
+     - \-
+     - 0
+     - 57,528 cells
+     - `021-top-buffering-trials.rst`_
+   * - 38
+     - tile, scan order
+     - ECO stage, sign-off timing and power
+     - +22.0
+     - 0
+     - +12.0
+     - \-
+     - 0
+     - 12,028 cells
+     - `021-top-buffering-trials.rst`_
+   * - 39
+     - top, runs 33 and 36 together
+     - ECO stage, sign-off timing and power
+     - +46.2
+     - 0
+     - +2.5
+     - \-
+     - 0
+     - 39,400 cells
+     - `021-top-buffering-trials.rst`_
+   * - 40
+     - top, as 39, clock slew bound 55 ps
+     - ECO stage, sign-off timing and power
+     - +34.8
+     - 0
+     - +2.8
+     - \-
+     - 0
+     - 39,350 cells
+     - `021-top-buffering-trials.rst`_
+   * - 41
+     - top, as 39, BUFx4 and BUFx8 clock tree
+     - ECO stage, sign-off timing, hold fails
+     - +21.4
+     - 0
+     - -0.5
+     - \-
+     - 0
+     - 39,434 cells
+     - `021-top-buffering-trials.rst`_
 
 .. _001-trial-synthesis.rst: 001-trial-synthesis.rst
 .. _002-first-placement.rst: 002-first-placement.rst
@@ -322,3 +452,4 @@ its cell count where the stage gave no area.
 .. _017-rebuilt-top-signoff.rst: 017-rebuilt-top-signoff.rst
 .. _018-mutant-survivors-both-levels.rst: 018-mutant-survivors-both-levels.rst
 .. _019-release-signoff.rst: 019-release-signoff.rst
+.. _021-top-buffering-trials.rst: 021-top-buffering-trials.rst
