@@ -101,7 +101,8 @@ proc open_spot { row_boxes location } {
 proc add_buffer { name master_name location } {
   set block [ord::get_db_block]
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
-  set net [odb::dbNet_create $block $name]
+  # the net takes its own name: a netlist cannot give a net and a cell one name
+  set net [odb::dbNet_create $block ${name}_out]
   [output_iterm $buffer] connect $net
   $buffer setLocation {*}$location
   $buffer setPlacementStatus PLACED
