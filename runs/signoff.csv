@@ -3,32 +3,32 @@ oic_tile,bench_cycles,14137
 oic_tile,bench_samples_per_cycle,8
 oic_tile,bench_window_end_ns,12529
 oic_tile,bench_window_start_ns,8888
-oic_tile,cell_area_um2,2038.58
+oic_tile,cell_area_um2,1945.91
 oic_tile,core_area_um2,2902.94
 oic_tile,die_area_um2,3169.11
 oic_tile,excepted_endpoints,0
 oic_tile,exceptions,1
-oic_tile,hold_slack_ns,0.013567
+oic_tile,hold_slack_ns,0.011978
 oic_tile,period_ns,0.8889
-oic_tile,power_mw,3.01027
-oic_tile,setup_slack_ns,0.023504
+oic_tile,power_mw,2.98915
+oic_tile,setup_slack_ns,0.021966
 oic_tile,synth_cells,9837
 oic_tile,timed_endpoints,10804
-oic_tile,wire_length_um,62074.2
+oic_tile,wire_length_um,62701.4
 oic_top,bench_cycles,14137
 oic_top,bench_samples_per_cycle,8
 oic_top,bench_window_end_ns,12529
 oic_top,bench_window_start_ns,8888
-oic_top,cell_area_um2,7406.79
+oic_top,cell_area_um2,5755.7
 oic_top,core_area_um2,38466
 oic_top,die_area_um2,70088.5
 oic_top,excepted_endpoints,14848
 oic_top,exceptions,11
-oic_top,hold_slack_ns,0.007354
+oic_top,hold_slack_ns,0.005264
 oic_top,max_delays_ns,14.8889
 oic_top,period_ns,0.8889
-oic_top,power_mw,124.658
-oic_top,setup_slack_ns,0.039553
+oic_top,power_mw,122.453
+oic_top,setup_slack_ns,0.024451
 oic_top,synth_cells,29065
 oic_top,timed_endpoints,43346
-oic_top,wire_length_um,601859
+oic_top,wire_length_um,571773
