@@ -12,9 +12,13 @@ the top's hierarchy in the chip's timing, GDS merge and LVS. The ports, the
 register map and the outcome wherever requests meet are specified in
 Escalante-OIC interface, and the function in Escalante-OIC plan.
 
-Figures in this document come from run 28 of the run table, one
-``make signoff`` from a clean checkout, which built both levels, signed them
-off and ran the project's own checks on the same layouts.
+Figures in this document are those of release 1.1 (commit ``8970444``,
+run 44 of the run table), one ``make signoff`` from a clean checkout under
+the sign-off command's release bars, which built both levels, signed them off
+and ran the project's own checks on the same layouts. Release 1.1 replaces
+release 1.0 (commit ``d617c26``) in place: the RTL, ports, pins, outlines,
+constraints and views' formats are the same, and the top has 39,055 standard
+cells instead of 56,325 and draws 14.97 mW in them instead of 17.2 mW.
 
 
 Instances
@@ -103,7 +107,7 @@ Both clocks enter as ports and are buffered inside the block. ``clk_core``
 enters at the centre of the south edge and feeds the top's registers, the
 eight tile clock pins and a separate buffer at each SRAM. ``clk_reg`` enters
 on the west edge and feeds only the register bridge's front end. The
-insertion delays below are the clock report's, routed and extracted (run 28).
+insertion delays below are the clock report's, routed and extracted (run 44).
 
 .. list-table::
    :header-rows: 1
@@ -113,23 +117,22 @@ insertion delays below are the clock report's, routed and extracted (run 28).
      - SS
      - FF
    * - ``clk_core``, the top's 7,054 registers
-     - 304.3 to 338.9 ps
-     - 187.8 to 211.0 ps
+     - 307.6 to 343.7 ps
+     - 184.9 to 207.9 ps
    * - ``clk_core``, the tiles' 16,736 registers
-     - 298.2 to 328.4 ps
-     - 184.2 to 206.1 ps
+     - 306.1 to 330.9 ps
+     - 182.5 to 204.5 ps
    * - ``clk_core``, the eight tile clock pins
-     - 163.7 to 174.7 ps
-     - 104.8 to 115.6 ps
+     - 168.3 to 174.6 ps
+     - 100.2 to 111.2 ps
    * - ``clk_reg``, 87 registers
-     - 135.5 to 138.1 ps
-     - 77.9 to 80.9 ps
+     - 142.1 to 145.1 ps
+     - 82.3 to 85.2 ps
 
 The port budgets of Escalante-OIC interface, Ports, count from the mean clock
 arrival at the block's registers, taken midway between early and late
-arrival. Sign-off measured that mean as below (run 28), and the registers on
-port paths lie within 18.7 ps of it on ``clk_core`` and within 1.0 ps on
-``clk_reg`` at SS.
+arrival. Sign-off measured that mean as below (run 44), and the registers on
+port paths lie within 18.6 ps of it at SS.
 
 .. list-table::
    :header-rows: 1
@@ -140,13 +143,13 @@ port paths lie within 18.7 ps of it on ``clk_core`` and within 1.0 ps on
      - TT
      - FF
    * - ``clk_core``
-     - 323.2 ps
-     - 242.8 ps
-     - 197.7 ps
+     - 324.9 ps
+     - 241.8 ps
+     - 195.8 ps
    * - ``clk_reg``
-     - 134.8 ps
-     - 98.4 ps
-     - 77.9 ps
+     - 143.6 ps
+     - 105.4 ps
+     - 83.8 ps
 
 The chip's tree must therefore clock the registers that drive and capture the
 block's ports this much later than it clocks the ``clk_core`` and ``clk_reg``
@@ -185,7 +188,7 @@ The reason for each length and the full lists are in Escalante-OIC plan,
 Clocks, resets and modes. At power-up both resets must stay low, with both
 clocks running and ``scan_en`` low, until each has seen its minimum number of
 cycles. They may then rise in either order. The four-state simulation
-(run 28) starts from unknown state in this way, releases each reset after
+(run 44) starts from unknown state in this way, releases each reset after
 exactly its minimum length, and finds ``dac_valid`` known and low from the
 third ``clk_core`` edge and ``reg_ack`` from the third ``clk_reg`` edge, on
 the RTL, the synthesized netlists and the routed netlists. A register access
@@ -203,7 +206,7 @@ Scan
 
 The block has full scan with muxed scan flops and 48 chains, which never mix
 clock domains. The chain lengths are those traced from the routed netlists
-(run 28).
+(run 44).
 
 .. list-table::
    :header-rows: 1
@@ -282,19 +285,18 @@ shared out as 0.5% in the tile and 1.5% in the top.
      - Sum
      - Limit
    * - VDD
-     - 0.068%
-     - 0.770%
-     - 0.838%
+     - 0.054%
+     - 0.767%
+     - 0.820%
      - 2%
    * - VSS
-     - 0.044%
-     - 0.750%
-     - 0.793%
+     - 0.053%
+     - 0.745%
+     - 0.798%
      - 2%
 
-The top's worst points lie at the lane copies (5.39 mV on VDD at
-``u_coef_lane0``). Power was read at TT on the bench's sustained workload,
-which sends eight valid samples a cycle (run 28).
+The top's worst point reads 5.37 mV on VDD. Power was read at TT on the
+bench's sustained workload, which sends eight valid samples a cycle (run 44).
 
 .. list-table::
    :header-rows: 1
@@ -303,15 +305,15 @@ which sends eight valid samples a cycle (run 28).
    * - Part
      - Power
    * - Standard cells of the top
-     - 17.2 mW
-   * - Eight tiles, 3.01 mW each
-     - 24.1 mW
+     - 15.0 mW
+   * - Eight tiles, 2.99 mW each
+     - 23.9 mW
    * - Eleven SRAMs, as their Liberty views state
      - 62.1 mW
    * - Eleven SRAMs, the specification's allowance
      - 21.5 mW
    * - Total
-     - 124.8 mW
+     - 122.5 mW
 
 Sign-off adds the specification's allowance of 1.5 mW for each coefficient
 SRAM and 4 mW for each capture SRAM to the power that the SRAMs' views state,
@@ -397,8 +399,8 @@ are generated from it with the ratios of the kit's cells, about 1.5 to SS and
 views is therefore an estimate: the slack of each SRAM path, the clock arrival
 at the SRAMs, the SRAMs' power and the top's drop. The top's sign-off reads
 each tile by its Liberty view. Flat timing with the tiles' netlists and
-parasitics (run 28) gives a setup slack of +19.1 ps at SS and a hold slack of
-+9.3 ps at FF in the ``func`` mode.
+parasitics (run 44) gives a setup slack of +15.1 ps at SS and a hold slack of
++4.7 ps at FF in the ``func`` mode.
 
 
 Open items

@@ -432,6 +432,36 @@ its cell count where the stage gave no area.
      - 0
      - 39,434 cells
      - `021-top-buffering-trials.rst`_
+   * - 42
+     - top, as 40 with the planned scan_en tree
+     - ECO stage
+     - +17.5 (flow)
+     - 0
+     - -2.8 before the ECO stage, +4.3 after
+     - \-
+     - 0
+     - 39,055 cells
+     - `021-top-buffering-trials.rst`_
+   * - 43
+     - both, 1.1 layouts in the project's checkout
+     - make signoff with --record, PASS at both levels
+     - +22.0, +24.5
+     - 0
+     - +12.0, +5.3
+     - \-
+     - 0
+     - 1,945.9 and 5,755.7 um²
+     - `022-release-1.1.rst`_
+   * - 44
+     - both, clean checkout at ``8970444``
+     - make signoff under the release bars, PASS at both levels (release 1.1)
+     - +22.0, +24.5
+     - 0
+     - +12.0, +5.3
+     - \-
+     - 0
+     - 1,945.9 and 5,755.7 um²
+     - `022-release-1.1.rst`_
 
 .. _001-trial-synthesis.rst: 001-trial-synthesis.rst
 .. _002-first-placement.rst: 002-first-placement.rst
@@ -453,3 +483,4 @@ its cell count where the stage gave no area.
 .. _018-mutant-survivors-both-levels.rst: 018-mutant-survivors-both-levels.rst
 .. _019-release-signoff.rst: 019-release-signoff.rst
 .. _021-top-buffering-trials.rst: 021-top-buffering-trials.rst
+.. _022-release-1.1.rst: 022-release-1.1.rst
