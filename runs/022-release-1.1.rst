@@ -366,6 +366,10 @@ the top), and the pin order file that ``scripts/pin_order.py`` writes from the r
 the one written from release 1.0's routed top (322 north and 260 south pins). The outlines are
 unchanged: 3,169.1 um² for the tile and 70,088.5 um² for the top.
 
+``make handoff`` then built every hand-off view in the clean checkout of run 44, and all eight
+hand-off SDCs passed their read-back (``PASS hand-off read-back of oic_top_func_ss.sdc`` and seven
+more). Its pin order file ``oic_top_pins.csv`` equals the one of release 1.0's hand-off.
+
 Not run here
 ------------
 
