@@ -1,16 +1,24 @@
 import functools
 import itertools
+import os
 import re
-import sys
 from pathlib import Path
 
 import pytest
 
 ROOT = Path(__file__).resolve().parents[1]
 DOCUMENT = ROOT / "doc" / "interface.rst"
-RTL = ROOT / "rtl"
-BENCH = ROOT / "tb" / "oic_tb.sv"
 CASES = ROOT / "tests" / "cases" / "register_map"
+
+# the RTL and bench that the document is held to, the checkout's own or a patched copy
+SOURCES = Path(os.environ.get("REGISTER_MAP_ROOT") or ROOT).resolve()
+RTL = SOURCES / "rtl"
+BENCH = SOURCES / "tb" / "oic_tb.sv"
+
+# Rows whose contents open with this sentence belong to the limit monitor. Release 1.1's RTL
+# lacks it and must leave their addresses unmapped; an RTL with the monitor must decode them there.
+NEW_ROW = "New in release 1.2."
+MONITOR = "oic_limit_monitor"
 
 # names of the same register in the RTL's decode and in the document
 TARGETS = {
@@ -55,8 +63,9 @@ FILL = re.compile(r"'([01])\b")
 CAST = re.compile(r"\b\w+'\(")
 SLICE = re.compile(r"\b(\w+)\[([^\[\]:]+):([^\[\]:]+)\]")
 BIT = re.compile(r"\b(\w+)\[([^\[\]:]+)\]")
-TERNARY = re.compile(r"^(.+?)\s*\?\s*(.+?)\s*:\s*(.+)$")
 IDENTIFIER = re.compile(r"\b[a-z_]\w*\b")
+COMPARISON = re.compile(r"[=!<>]=|(?<![<>])[<>](?![<>=])")
+BITWISE = re.compile(r"(?<![&|])[&|^](?![&|])")
 
 
 def literal_value(match):
@@ -67,19 +76,69 @@ def literal_value(match):
     return str(int(digits, base))
 
 
+def split_ternary(text):
+    # the outermost ? and its own :, so that bit ranges and nested choices stay whole
+    depth = 0
+    question = None
+    pending = 0
+    for index, character in enumerate(text):
+        if character in "([{":
+            depth += 1
+        elif character in ")]}":
+            depth -= 1
+        elif depth == 0 and character == "?":
+            if question is None:
+                question = index
+            else:
+                pending += 1
+        elif depth == 0 and character == ":" and question is not None:
+            if pending:
+                pending -= 1
+            else:
+                return text[:question], text[question + 1:index], text[index + 1:]
+    return None
+
+
+def check_precedence(text, original):
+    # SystemVerilog binds == tighter than &, | and ^, and Python the other way round
+    while True:
+        innermost = re.search(r"\(([^()]*)\)", text)
+        level = innermost.group(1) if innermost else text
+        if COMPARISON.search(level) and BITWISE.search(level):
+            raise Unreadable(f"comparison and bitwise operators need parentheses here: {original}")
+        if not innermost:
+            return
+        text = text[:innermost.start()] + " x " + text[innermost.end():]
+
+
+def outer_parentheses(text):
+    if not (text.startswith("(") and text.endswith(")")):
+        return False
+    depth = 0
+    for index, character in enumerate(text):
+        depth += {"(": 1, ")": -1}.get(character, 0)
+        if depth == 0:
+            return index == len(text) - 1
+    return False
+
+
 def python_expression(text):
     text = text.strip()
-    ternary = TERNARY.match(text)
+    while outer_parentheses(text):
+        text = text[1:-1].strip()
+    ternary = split_ternary(text)
     if ternary:
-        condition, chosen, other = (python_expression(part) for part in ternary.groups())
+        condition, chosen, other = (python_expression(part) for part in ternary)
         return f"(({chosen}) if ({condition}) else ({other}))"
     if re.search(r"[{}$]|<=|\+:|\binside\b", text):
         raise Unreadable(f"expression not understood: {text}")
+    original = text
     text = LITERAL.sub(literal_value, text)
     text = FILL.sub(lambda match: "0" if match.group(1) == "0" else "-1", text)
     text = CAST.sub("(", text)
     text = SLICE.sub(lambda match: f"field({match.group(1)}, {match.group(2)}, {match.group(3)})", text)
     text = BIT.sub(lambda match: f"field({match.group(1)}, {match.group(2)}, {match.group(2)})", text)
+    check_precedence(text, original)
     return text.replace("/", "//")
 
 
@@ -87,10 +146,24 @@ def field(value, high, low):
     return (value >> low) & ((1 << (high - low + 1)) - 1)
 
 
+def concatenate(*parts):
+    value = 0
+    for width, part in parts:
+        value = (value << width) | (part & ((1 << width) - 1))
+    return value
+
+
+def replicate(count, width, part):
+    return concatenate(*[(width, part)] * count)
+
+
+FUNCTIONS = {"__builtins__": {}, "field": field, "concatenate": concatenate, "replicate": replicate}
+
+
 def evaluate(text, names):
     code = python_expression(text)
     try:
-        return eval(code, {"__builtins__": {}, "field": field}, names)
+        return eval(code, FUNCTIONS, names)
     except Exception as error:
         raise Unreadable(f"cannot evaluate '{text}': {error}") from error
 
@@ -407,8 +480,244 @@ def rtl_registers(design):
 
 @functools.lru_cache(maxsize=None)
 def rtl_side(rtl):
+    if not (rtl / "oic_pkg.sv").is_file():
+        raise Unreadable(f"{rtl} holds no oic_pkg.sv")
     design = Design(rtl)
     return design.constants["BRANCHES"], rtl_registers(design), rtl_decode(design)
+
+
+# limit monitor, whose read word is ORed after the register block's own
+
+WRITE_DATA = r"\w*(?:wdata|write_data)\w*"
+
+
+def python_with_concatenations(text, module):
+    # {a, b} and {n{a}} become calls with the widths that the declarations give
+    names = module.names()
+    parts = {}
+
+    def width(part):
+        part = part.strip().lstrip("~").strip()
+        while outer_parentheses(part):
+            part = part[1:-1].strip().lstrip("~").strip()
+        if COMPARISON.search(re.sub(r"\([^()]*\)|\[[^\[\]]*\]", "", part)):
+            return 1
+        sized = re.fullmatch(r"(\d+)'[bhd][0-9a-fA-F_]+", part)
+        if sized:
+            return int(sized.group(1))
+        if part in parts:
+            return parts[part][1]
+        if part in module.widths:
+            return module.widths[part]
+        selected = re.fullmatch(r"\w+\[([^\[\]:]+):([^\[\]:]+)\]", part)
+        if selected:
+            return evaluate(selected.group(1), names) - evaluate(selected.group(2), names) + 1
+        if re.fullmatch(r"\w+\[[^\[\]:]+\]", part):
+            return 1
+        raise Unreadable(f"width of {part} in {module.name}.sv not found")
+
+    while "{" in text:
+        match = re.search(r"\{([^{}]*)\}", text)
+        if not match:
+            raise Unreadable(f"braces not understood: {text}")
+        placeholder = f"concatenation{len(parts)}"
+        repeated = re.fullmatch(r"\s*(\w+)\s*(concatenation\d+)\s*", match.group(1))
+        if repeated:
+            count = evaluate(repeated.group(1), names)
+            code, size = parts[repeated.group(2)]
+            parts[placeholder] = (f"replicate({count}, {size}, {code})", count * size)
+        else:
+            pieces = [piece.strip() for piece in match.group(1).split(",")]
+            sizes = [width(piece) for piece in pieces]
+            code = ", ".join(f"({size}, {python_expression(piece)})" for size, piece in zip(sizes, pieces))
+            parts[placeholder] = (f"concatenate({code})", sum(sizes))
+        text = text[:match.start()] + f" {placeholder} " + text[match.end():]
+
+    code = python_expression(text)
+    for placeholder in sorted(parts, key=lambda name: -int(name[len("concatenation"):])):
+        code = re.sub(rf"\b{placeholder}\b", parts[placeholder][0], code)
+    while re.search(r"\bconcatenation\d+\b", code):
+        for placeholder, (inner, _) in parts.items():
+            code = re.sub(rf"\b{placeholder}\b", inner, code)
+    return code
+
+
+def inline(module, text, keep, seen=()):
+    # replace combinational signals by their expressions, down to registers, inputs and constants
+    names = module.names()
+    for signal in sorted(set(IDENTIFIER.findall(text))):
+        if signal in keep or signal in names or re.search(rf"\b{signal}\s*\[", text):
+            continue
+        expression = module.assignment(signal)
+        if expression is None:
+            continue
+        if signal in seen:
+            raise Unreadable(f"{module.name}.{signal} depends on itself")
+        text = re.sub(rf"\b{signal}\b", lambda _: f"({inline(module, expression, keep, seen + (signal,))})", text)
+    return text
+
+
+def choice_expression(block, signal):
+    # a case or an if chain that assigns the read word, as one nested choice
+    selector = None
+    label = None
+    condition = None
+    default = None
+    choices = []
+
+    def choose(value):
+        nonlocal label, condition, default
+        if label is not None:
+            if label == "default":
+                default = value
+            else:
+                choices.append((" | ".join(f"({selector} == {item.strip()})" for item in label.split(",")), value))
+        elif condition == "else":
+            default = value
+        elif condition is not None:
+            choices.append((condition, value))
+        else:
+            default = value
+
+    lines = [line.strip() for line in block.splitlines() if line.strip()]
+    for line in lines[1:-1]:
+        case = re.fullmatch(r"(?:unique\s+|priority\s+)?case\s*\((.+)\)", line)
+        branch = re.fullmatch(r"(?:end\s+else\s+)?if\s*\((.+)\)\s*begin", line)
+        item = re.fullmatch(rf"([\w', ]+?)\s*:\s*(begin|{signal}\s*=\s*([^;]+);)", line)
+        value = re.fullmatch(rf"{signal}\s*=\s*([^;]+);", line)
+        if case:
+            selector = case.group(1)
+        elif branch:
+            condition = branch.group(1)
+        elif re.fullmatch(r"end\s+else\s+begin", line):
+            condition = "else"
+        elif item and selector is not None:
+            label = item.group(1)
+            if item.group(3):
+                choose(item.group(3))
+                label = None
+        elif value:
+            choose(value.group(1))
+        elif line == "end":
+            label = None
+            if selector is None:
+                condition = None
+        elif line != "endcase":
+            raise Unreadable(f"read word line not understood: {line}")
+    if default is None:
+        raise Unreadable(f"the choice of {signal} has no default")
+    expression = default
+    for chosen, value in reversed(choices):
+        expression = f"({chosen}) ? ({value}) : {expression}"
+    return expression
+
+
+def read_expression(module):
+    # (the read word as one expression, the text that holds it)
+    signal = "read_data"
+    for match in re.finditer(r"\balways_comb\s+begin\b", module.text):
+        block = block_after(module.text, match.end() - len("begin"))
+        if re.search(rf"(?<![\w.]){signal}\s*=(?!=)", block):
+            return choice_expression(block, signal), block
+    assigned = re.findall(rf"\bassign\s+{signal}\s*=\s*([^;]+);", module.text)
+    loaded = [value for value in re.findall(rf"(?<![\w.]){signal}\s*<=\s*([^;]+);", module.text)
+              if not re.fullmatch(r"(\d+)?'[bhd]?0+", value.strip())]
+    found = assigned + loaded
+    if len(found) != 1:
+        raise Unreadable(f"{module.name}.sv gives {len(found)} expressions for {signal}; this test reads one, "
+                         f"assigned, loaded into a register or chosen by a case or an if chain in always_comb")
+    return found[0].strip(), found[0]
+
+
+def enabled_loads(module, tied):
+    # right-hand sides of the loads that a condition on one of the tied signals enables
+    def mentions(text):
+        return any(re.search(rf"\b{name}\b", text) for name in tied)
+
+    loads = []
+    for match in re.finditer(r"\bif\s*\((.*?)\)\s*begin\b", module.text):
+        if mentions(match.group(1)):
+            block = block_after(module.text, match.end() - len("begin"))
+            loads += re.findall(r"(\w+)\s*<=\s*([^;]+);", block)
+    for condition, register, value in re.findall(r"\bif\s*\((.*?)\)\s*(\w+)\s*<=\s*([^;]+);", module.text):
+        if mentions(condition):
+            loads.append((register, value))
+    for register, value in re.findall(r"(?<![\w.])(\w+)\s*<=\s*([^;]+);", module.text):
+        if mentions(value):
+            loads.append((register, value))
+    return [value for register, value in loads if register != "read_data"]
+
+
+@functools.lru_cache(maxsize=None)
+def monitor_side(rtl):
+    # {address: access, reset and readable bits} of the monitor, or None where the RTL has no monitor
+    if not (rtl / f"{MONITOR}.sv").is_file():
+        return None
+    design = Design(rtl)
+    if not any(re.search(rf"^\s*{MONITOR}\s+(?:#\s*\(.*?\)\s*)?u_\w+\s*\(", strip_comments(source.read_text()), re.M | re.S)
+               for source in rtl.glob("*.sv")):
+        raise Unreadable(f"{MONITOR} is not instantiated in {rtl}")
+    module = design.module(MONITOR)
+    expression, source = read_expression(module)
+    addresses = [signal for signal in set(IDENTIFIER.findall(expression))
+                 if "addr" in signal and module.widths.get(signal) == 16]
+    if len(addresses) != 1:
+        raise Unreadable(f"the read_data expression of {MONITOR}.sv compares no single 16-bit address: {expression}")
+    address_signal = addresses[0]
+    inlined = inline(module, expression, {address_signal})
+    code = compile(python_with_concatenations(inlined, module), MONITOR, "eval")
+    names = module.names()
+    leaves = sorted(signal for signal in code.co_names if signal not in names and signal not in FUNCTIONS
+                    and signal != address_signal)
+    ones, resets = dict(names), dict(names)
+    for signal in leaves:
+        if signal not in module.widths:
+            raise Unreadable(f"width of {MONITOR}.{signal} not found")
+        ones[signal] = (1 << module.widths[signal]) - 1
+        resets[signal] = design.reset_value(module, signal)
+
+    def read(address, values):
+        try:
+            return eval(code, FUNCTIONS, dict(values, **{address_signal: address})) & 0xFFFF_FFFF
+        except Exception as error:
+            raise Unreadable(f"cannot evaluate the read_data expression of {MONITOR}.sv: {error}") from error
+
+    registers = {}
+    for address in range(1 << 16):
+        bits = read(address, ones)
+        if bits:
+            registers[address] = {"access": "RO", "reset": read(address, resets), "bits": bits}
+
+    # write decode: comparisons of the address outside the read expression, and the loads they enable
+    body = module.text.replace(source, " ")
+    compared = {}
+    for match in re.finditer(rf"\b{address_signal}\s*==\s*([\w']+)|([\w']+)\s*==\s*{address_signal}\b", body):
+        address = evaluate(match.group(1) or match.group(2), names)
+        statement = body[body.rfind(";", 0, match.start()) + 1:body.find(";", match.end()) + 1]
+        compared.setdefault(address, []).append((statement, match.group(0)))
+    for address, sites in compared.items():
+        tied = set()
+        for statement, comparison in sites:
+            tied.add(re.escape(comparison))
+            lhs = re.search(r"\bassign\s+(\w+)\s*=", statement)
+            if lhs:
+                tied.add(lhs.group(1))
+        # signals formed from a tied one, such as a performed write to the address
+        grown = True
+        while grown:
+            grown = False
+            for signal, value in re.findall(r"\bassign\s+(\w+)\s*=\s*([^;]+);", module.text):
+                if signal not in tied and signal != "read_data" and any(re.search(rf"\b{name}\b", value) for name in tied):
+                    tied.add(signal)
+                    grown = True
+        loads = [value for value in enabled_loads(module, tied) if re.search(rf"\b{WRITE_DATA}\b", value)]
+        if not loads:
+            continue
+        register = registers.setdefault(address, {"access": "WO", "reset": None, "bits": None})
+        if register["access"] == "RO":
+            cleared = any(re.search(rf"~\s*\(*\s*{WRITE_DATA}", value) for value in loads)
+            register["access"] = "RW1C" if cleared else "RW"
+    return registers
 
 
 # document
@@ -514,14 +823,17 @@ def document_registers(path, branches):
         for high, low, text in FIELD.findall(contents):
             label = re.match(r"``(\w+)``", text.strip())
             fields[label.group(1) if label else f"[{high}:{low or high}]"] = (int(high), int(low or high))
-        registers[name] = {"addresses": addresses, "access": access, "reset": reset_value, "fields": fields}
+        registers[name] = {"addresses": addresses, "access": access, "reset": reset_value, "fields": fields,
+                           "new": contents.startswith(NEW_ROW)}
     return registers
 
 
 # bench
 
-def bench_expectations(branches):
-    text = BENCH.read_text()
+def bench_expectations(bench, branches):
+    if not bench.is_file():
+        raise Unreadable(f"{bench} does not exist")
+    text = bench.read_text()
     addresses = {name: int(value, 16) for name, value in
                  re.findall(r"localparam\s+int\s+ADDRESS_(\w+)\s*=\s*'h([0-9a-fA-F]+);", text)}
     bits = {name: int(value.replace("_", ""), 16) for name, value in
@@ -560,10 +872,15 @@ def show(value):
 
 
 @functools.lru_cache(maxsize=None)
-def disagreements(document_path=DOCUMENT, rtl=None):
-    branches, rtl_map, decode = rtl_side(rtl or RTL)
+def findings(document_path=DOCUMENT, rtl=RTL, bench=BENCH):
+    # (disagreements of the rows of release 1.1, disagreements of the rows new in release 1.2)
+    branches, rtl_map, decode = rtl_side(rtl)
     document = document_registers(document_path, branches)
-    bench = bench_expectations(branches)
+    monitor = monitor_side(rtl)
+    new = {name: register for name, register in document.items() if register["new"]}
+    if monitor is None:
+        document = {name: register for name, register in document.items() if not register["new"]}
+    bench = bench_expectations(bench, branches)
     found = []
 
     # address decode over the whole address space
@@ -575,6 +892,8 @@ def disagreements(document_path=DOCUMENT, rtl=None):
             listed[address] = name
     wrong = {}
     for address, target in decode.items():
+        if monitor is not None and (address in monitor or listed.get(address) in new):
+            continue
         decoded = TARGETS.get(target)
         if listed.get(address) != decoded:
             wrong.setdefault((listed.get(address), decoded), []).append(address)
@@ -585,6 +904,8 @@ def disagreements(document_path=DOCUMENT, rtl=None):
 
     # access, reset and fields
     for name in sorted(set(document) | set(rtl_map)):
+        if name in new:
+            continue
         if name not in document or name not in rtl_map:
             found.append(f"{name} is missing from the {'document' if name not in document else 'RTL'}")
             continue
@@ -628,14 +949,69 @@ def disagreements(document_path=DOCUMENT, rtl=None):
                          f"{show(document[name]['reset'])}")
     for constant, mask in bench["masks"].items():
         name = BENCH_ADDRESSES.get(constant, constant)
+        if name in document and document[name]["access"] != "RW":
+            continue
         bits = bit_set(document[name]["fields"]) if name in document else set()
         if mask != sum(1 << bit for bit in bits):
             found.append(f"the bench reads 0x{mask:X} from {name} after writing ones, the document lists bits {sorted(bits)}")
-    return tuple(found)
+
+    return tuple(found), tuple(new_row_findings(new, listed, decode, monitor, bench))
+
+
+def new_row_findings(new, listed, decode, monitor, bench):
+    found = []
+    if monitor is None:
+        for name, register in sorted(new.items()):
+            for address in sorted(register["addresses"]):
+                if decode[address] != "TARGET_NONE":
+                    found.append(f"{name} at 0x{address:04X} is new in release 1.2, but the RTL without the limit "
+                                 f"monitor decodes it as {TARGETS.get(decode[address], decode[address])}")
+        return found
+
+    for address, built in sorted(monitor.items()):
+        name = listed.get(address)
+        if decode[address] != "TARGET_NONE":
+            found.append(f"0x{address:04X} is decoded both by the register block as "
+                         f"{TARGETS.get(decode[address], decode[address])} and by the limit monitor")
+        if name is None:
+            found.append(f"0x{address:04X} is decoded by the limit monitor and unmapped in the document")
+            continue
+        if name not in new:
+            found.append(f"{name} at 0x{address:04X} is decoded by the limit monitor, but the document does not "
+                         f"mark it new in release 1.2")
+            continue
+        written = new[name]
+        if written["access"] != built["access"]:
+            found.append(f"{name} access is {written['access']} in the document and {built['access']} in the limit monitor")
+        if written["reset"] != built["reset"]:
+            found.append(f"{name} reset is {show(written['reset'])} in the document and {show(built['reset'])} "
+                         f"in the limit monitor")
+        if built["bits"] is not None:
+            readable = sorted(bit for bit in range(32) if built["bits"] >> bit & 1)
+            if sorted(bit_set(written["fields"])) != readable:
+                found.append(f"{name} fields cover bits {sorted(bit_set(written['fields']))} in the document "
+                             f"and the limit monitor reads bits {readable}")
+    for name, register in sorted(new.items()):
+        for address in sorted(register["addresses"] - set(monitor)):
+            found.append(f"{name} at 0x{address:04X} is new in release 1.2, but the limit monitor does not decode it")
+        constants = [constant for constant in bench["addresses"] if BENCH_ADDRESSES.get(constant, constant) == name]
+        if not constants:
+            found.append(f"the bench has no ADDRESS_ constant for {name}")
+    return found
+
+
+def disagreements(document_path=DOCUMENT, rtl=RTL, bench=BENCH):
+    released, new = findings(document_path, rtl, bench)
+    return released + new
 
 
 def test_document_agrees_with_rtl_and_bench():
-    found = disagreements()
+    found, _ = findings()
+    assert not found, "\n".join(found)
+
+
+def test_new_rows_agree_with_rtl():
+    _, found = findings()
     assert not found, "\n".join(found)
 
 
@@ -652,6 +1028,26 @@ BAD_TABLE = {
 def test_bad_table_is_caught(kind):
     found = disagreements(CASES / "bad_table.rst")
     assert any(BAD_TABLE[kind] in line for line in found), "\n".join(found)
+
+
+# LIMIT_EVENTS has lost its mark and LIMIT_COUNT stands at LMS_STEP's address
+NEW_ROWS = {
+    "without the monitor": (
+        "1 addresses (0x0003) are LIMIT_EVENTS in the document and unmapped in the RTL",
+        "LIMIT_COUNT at 0x0008 is new in release 1.2, but the RTL without the limit monitor decodes it as LMS_STEP",
+    ),
+    "with the monitor": (
+        "LIMIT_EVENTS at 0x0003 is decoded by the limit monitor, but the document does not mark it new in release 1.2",
+        "LIMIT_COUNT at 0x0008 is new in release 1.2, but the limit monitor does not decode it",
+    ),
+}
+
+
+def test_bad_new_rows_are_caught():
+    found = disagreements(CASES / "new_rows.rst")
+    expected = NEW_ROWS["with the monitor" if monitor_side(RTL) is not None else "without the monitor"]
+    for line in expected:
+        assert any(line in item for item in found), "\n".join(found)
 
 
 def test_missing_table_cannot_pass():
