@@ -4,10 +4,10 @@ Escalante-OIC interface
 
 ``oic_top`` has no parameters. Its sample, output, observation and
 pass-through ports are synchronous to ``clk_core``, and its register port to
-``clk_reg``. The arithmetic, capture and update that these ports reach are
-specified in Escalante-OIC plan. Edge numbers count ``clk_core`` rising edges
-in block m's frame, with edge 0 the one at which the input register captures
-``smp_*`` of block m.
+``clk_reg``. The arithmetic, capture, update and limit monitor that these
+ports reach are specified in Escalante-OIC plan. Edge numbers count
+``clk_core`` rising edges in block m's frame, with edge 0 the one at which the
+input register captures ``smp_*`` of block m.
 
 
 Ports
@@ -465,6 +465,12 @@ are cleared by writing ones.
        filling, or found an invalidated one.
        [2] ``capture_invalidated``, the switch block of a pole commit
        entered while a capture filled or was complete.
+   * - 0x0003
+     - ``LIMIT_EVENTS``
+     - RW1C
+     - 0x80000000
+     - New in release 1.2. Sticky. [7:0] bit i is set by a block with a hit
+       in lane i. [31] reads 1 and ignores writes.
    * - 0x0004
      - ``CAPTURE_ARM``
      - WO
@@ -491,6 +497,12 @@ are cleared by writing ones.
      - 0
      - [7:0] K, the delay in cycles. [10:8] o, the sample offset. Both are
        sampled when a capture is armed.
+   * - 0x000A
+     - ``LIMIT_COUNT``
+     - RW
+     - 0
+     - New in release 1.2. [15:0] the number of blocks with a hit in at
+       least one lane. A write loads it from ``reg_wdata[15:0]``.
    * - 0x0100 + 16b + j
      - ``POLE_SHADOW``
      - RW
@@ -533,6 +545,13 @@ are cleared by writing ones.
 are cleared by a core reset, so a ``COEF_HI`` read returns zero until a
 ``COEF_LO`` read. The coefficient words and capture rows have no reset value.
 
+``LIMIT_EVENTS`` and ``LIMIT_COUNT`` belong to the limit monitor. Release 1.1
+leaves both addresses unmapped, so software tells a release 1.2 block by
+``LIMIT_EVENTS[31]``. A block has a hit in lane i when it is sent with
+``dac_valid`` high and lane i's correction (``dac_corr[8i+7:8i]``) is 0x00 or
+0xFF, whether the correction saturated there or came out exactly at that
+value.
+
 Timing of writes
 ----------------
 
@@ -540,16 +559,19 @@ The core performs an access in one ``clk_core`` cycle between the rise of
 ``reg_req`` and the rise of ``reg_ack``. Let that cycle begin at edge p. A
 write that is performed takes effect at the edges below, and a held write
 takes effect in the same way from the cycle in which it is finally performed.
+The last row gives the blocks that a read of the limit monitor reflects. A
+block is sent at edge e when the DAC output register loads it at that edge.
 
 .. list-table::
    :header-rows: 1
    :widths: 30 70
 
-   * - Write
+   * - Access
      - Effect
-   * - ``LMS_STEP``, ``OBS_ALIGN``, ``POLE_SHADOW``, ``COEF_LO``
+   * - ``LMS_STEP``, ``OBS_ALIGN``, ``POLE_SHADOW``, ``COEF_LO``,
+       ``LIMIT_COUNT``
      - The register holds the new value from edge p + 1.
-   * - ``EVENTS``
+   * - ``EVENTS``, ``LIMIT_EVENTS``
      - The bits written as ones clear at edge p + 1.
    * - ``CAPTURE_ARM``
      - ``STATUS[0]`` is set from edge p + 2. Block m0 is the first block with
@@ -566,6 +588,9 @@ takes effect in the same way from the cycle in which it is finally performed.
        ``STATUS[4]`` is set from edge p + 1 for 32 cycles.
    * - ``COEF_HI``
      - All nine copies take the word at edge p + 3.
+   * - Read of ``LIMIT_EVENTS`` or ``LIMIT_COUNT``
+     - Reflects every block sent at edge p - 2 or earlier and none sent at
+       edge p - 1 or later.
 
 At the specified clock rates the next access is performed more than 32 cycles
 after p, so a register read does not find ``STATUS[4]`` set and a commit is
@@ -690,9 +715,17 @@ which the core performs the access (Timing of writes).
      - Performed at once. The switch carries the set committed before it.
    * - ``OBS_ALIGN`` write while a capture is armed or fills
      - Performed at once. It applies from the next arm.
-   * - ``EVENTS`` write that clears a bit in the cycle in which the block sets
-       it
+   * - ``EVENTS`` or ``LIMIT_EVENTS`` write that clears a bit which is set at
+       the same edge, p + 1 (for ``LIMIT_EVENTS``, by a block sent at edge
+       p - 1)
      - The bit stays set.
+   * - ``LIMIT_COUNT`` write and the increment of a block sent at edge p - 1,
+       both due at edge p + 1
+     - The written value stands and the increment is lost. Blocks sent at
+       edge p and later count on from the written value.
+   * - Block with a hit while ``LIMIT_COUNT`` holds 0xFFFF
+     - The count stays at 0xFFFF and does not wrap. A write can load any
+       value, 0xFFFF included.
    * - Any other access during an update, a fill or a switch
      - Performed at once. A ``COEF_HI`` read returns the latch without a
        memory access.
@@ -728,6 +761,12 @@ which the core performs the access (Timing of writes).
        ended is performed normally. An access that the core had not performed
        is dropped if its request falls while the core is in reset, and is
        otherwise performed once the core reset ends.
+   * - ``rst_core_n``, ``rst_reg_n`` or both while blocks with hits are sent
+     - Under ``rst_reg_n`` alone no hit is lost. Under ``rst_core_n``, alone
+       or with ``rst_reg_n``, the hits of blocks sent before the reset takes
+       effect are cleared with the registers, and counting resumes from the
+       reset values with the first block sent with ``dac_valid`` high after
+       the reset.
    * - Either reset and the pass-through
      - No effect. No beat is lost and the latency stays two.
 
@@ -748,3 +787,6 @@ held sample 0x8000 (on-count 32), zero states and zero poles, and the
 coefficient copies keep their words. Which block is the first depends on the
 phase of the rising edge, so a testbench that keeps ``smp_valid`` low for the
 first 8 cycles after the rise does not depend on it.
+
+A core reset holds ``LIMIT_EVENTS`` and ``LIMIT_COUNT`` at their reset values
+until it ends. The register reset leaves both unchanged.
