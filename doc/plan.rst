@@ -11,8 +11,9 @@ each code's upper six bits drive, from their on-count and from three
 first-order memory branches, and sends each code north with an 8-bit
 correction for the LSB sub-DAC, 192 bits per cycle in all. An LMS unit refines
 the per-on-count coefficients from a captured window of codes and observation
-samples. The block also carries the adjacent channel's sample bus through two
-register stages.
+samples. A limit monitor, new in release 1.2, records how often a correction
+reaches an end of the LSB sub-DAC's range. The block also carries the adjacent
+channel's sample bus through two register stages.
 
 The block is built on ASAP7 at two levels. Eight copies of one hardened lane
 tile (``oic_tile``) stand around the top (``oic_top``), which holds all eleven
@@ -334,6 +335,67 @@ snapshot are sampled in the cycle after ``start`` and held for the whole
 update.
 
 
+Limit monitor
+=============
+
+The correction saturates without a trace. A lane whose correction keeps
+reaching 0x00 or 0xFF is the first sign of a coefficient set that has drifted
+or of a pole set that no longer fits the channel, and software that writes
+coefficients and poles and runs the update cannot otherwise see it. The limit
+monitor, new in release 1.2, records such blocks in two registers,
+``LIMIT_EVENTS`` and ``LIMIT_COUNT`` (Escalante-OIC interface, Register map,
+which also defines a hit). The top sees only the sent code, so the monitor
+works on the DAC output register and does not tell a saturated correction from
+one that is exactly at the limit.
+
+Registers
+---------
+
+In each column, an 8-input all-zero and all-one test of each lane's
+correction bits in the DAC output register, gated by ``dac_valid``, loads the
+lane's hit flag. The flags set the eight sticky bits of ``LIMIT_EVENTS`` and
+step the 16-bit count of ``LIMIT_COUNT``, and the write and clear decode of
+both registers stands with them. Both registers are in the ``clk_core`` domain
+and are cleared by the core reset only. The hit flags have no reset, because ``dac_valid`` is
+low from the first edge of the synchronized core reset and clears them before
+the reset ends.
+
+The released read path returns zero at 0x0003 and 0x000A, so the patch keeps
+its expression and ORs the monitor's read word in after it. The ECO then adds
+gates at the inputs of the read data register and copies none of the released
+read multiplexer, whose cone is larger than the whole monitor (Design review,
+E1).
+
+Clock and scan
+--------------
+
+Every new flop is clocked from a leaf of the ``clk_core`` tree that no clock
+gate controls, such as a leaf of the DAC output registers, which load in every
+cycle. A leaf behind a gate (the pole broadcast copy's, or the read data
+register's) would stop the monitor between the gate's rare openings, and
+equivalence would fail on an enable that the RTL does not have.
+
+Every new flop is a scan flop and joins the nearest of the top's own
+``clk_core`` chains. It never joins the ``clk_reg`` chain, whose clock
+insertion differs enough to race it in shift. No chain may exceed 600 flops.
+The top's ``clk_core`` chains hold 469 or 470 flops (run 44), so a chain stays
+within 502 even if all 32 new flops join it.
+
+Size
+----
+
+The monitor has 32 flops (8 hit flags, 8 sticky bits and 16 count bits) and
+about 300 cells in all: some 56 gates for the eight tests, about 100 for the
+count with its load and saturation, about 25 for the sticky bits' set and
+clear, about 50 for the write decode and the read word's gates, and some 40
+buffers on the lines along the spine. The flops load in every cycle and
+dominate its power. At about 1.5 uW each at TT (about 0.85 fJ a cycle at the
+clock pin of the kit's scan flop, and a share of the leaf) they draw about
+0.05 mW, and with the tests following the workload's corrections the monitor
+is estimated at about 0.1 mW. Release 1.2 allows at most 600 added cells and
+0.3 mW more standard-cell power on the workload at TT.
+
+
 Pipeline
 ========
 
@@ -483,6 +545,12 @@ Top
    * - DAC output register drives ``dac_*``
      - top, north side of spine
      - 24
+   * - Limit monitor's hit flags, one per lane
+     - top, north side of spine, per column
+     - 25
+   * - ``LIMIT_EVENTS`` and ``LIMIT_COUNT`` take the hits
+     - spine, towards the west end
+     - 26
 
 Lanes c and c + 4 share column c's copies of the input valid, switch bit, held
 sample, lane reset, state broadcast and coefficient write registers. Every lane
@@ -571,6 +639,12 @@ Units
      - top
      - Control, status and configuration registers and the register map
        decode, in the ``clk_core`` domain.
+   * - limit monitor
+     - top
+     - New in release 1.2 (``oic_limit_monitor``). Hit tests and flags on
+       the DAC output register's corrections, the sticky bits of
+       ``LIMIT_EVENTS``, the count ``LIMIT_COUNT``, their write and clear
+       decode and the read word.
    * - egress
      - top
      - DAC output register.
@@ -680,7 +754,7 @@ their synchronizers.
      - Pipeline valid and live bits, the block-state loop, the held sample
        (to 0x8000, on-count 32), all pole registers (to 0), capture and LMS
        state, the register block, the coefficient staging register and read
-       latch.
+       latch, the limit monitor's sticky bits and count.
      - Coefficient copies, capture buffer contents, the pass-through stages,
        and a register acknowledge already raised.
    * - ``rst_reg_n``
@@ -881,6 +955,14 @@ chain output, and hop register 1. The pass-through and DAC output buses cross
 the spine between their two register stages and pass over the tile rows on
 M7. The SRAMs block M1 to M4 only, so M5 to M7 cross them.
 
+The limit monitor's tests and hit flags stand in each column's segment beside
+that column's DAC output registers, so each of the 64 correction bits takes
+one more load and no port path gains logic. Its sticky bits, count and their
+decode stand in the spine towards the west end, near the register block, and
+its read word joins the register block's read path with a register at each
+end, the monitor's own registers at one and the read data register at the
+other.
+
 Layers and power
 ----------------
 
@@ -926,7 +1008,8 @@ the top's own flops, estimated at about 7,000 at B = 4. ``TOP_SCAN_CHAINS`` is
 48, the tiles' 32 and the top's 16. The flow gives every clock domain of the
 top at least one of its own chains and shares the rest in proportion to the
 flops, so the ``clk_reg`` domain has a chain of its own. The floorplan check
-fails a chain of more than 600 flops.
+fails a chain of more than 600 flops. The limit monitor's flops join the
+existing chains (Limit monitor, Clock and scan).
 
 Chains are stitched by location after placement and reordered once the clock
 tree is built, so that the flops of one clock leaf follow each other and the
@@ -1058,3 +1141,17 @@ The kinds that the ``[frozen]`` table keeps depend on the change.
 ``make signoff`` runs each ECO after the frozen build of its level and signs
 off both configurations. Misses of the ECO stand in the pending list under
 the name of its configuration.
+
+Release 1.2's limit monitor is the first change made this way. It changes the
+top alone, and the tile's database and views stay those of release 1.1. The
+frozen RTL, testbench, constraints and flow stay as they are, so make still
+rebuilds release 1.1's top from them. Make applies the patch in
+``eco/limit_monitor/`` to a copy under ``build/eco/limit_monitor/``, and the
+ECO script adds the new cells to the frozen routed top as the flow variant
+``limit_monitor``. It copies no cone of the read data register and adds gates
+at its inputs instead (Limit monitor, Registers). The sign-off configuration
+``signoff/oic_top-limit_monitor.toml`` has a ``[frozen]`` table with the
+frozen routed top as its start. The table keeps the ports, pins, pin order,
+outline, placement and clock tree and lists the added and removed cells under
+``except``, and its goals allow no moved cell and bound the cells added and
+removed and the nets rerouted.
