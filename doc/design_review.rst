@@ -203,3 +203,65 @@ checks are ``scripts/check_floorplan.py`` on the placed top and tile.
        acknowledged without running and reported in ``EVENTS[1]``.
      - ``test=poles`` and ``test=update`` commit during a fill and after it,
        then start an update.
+
+
+Release 1.2
+===========
+
+The limit monitor of release 1.2 changes the architecture and had the same
+review. One independent pass read the specification, the plan with the
+monitor and the released interface document, and worked cases through the
+ECO in operation, at limits and mode changes, and against its budgets. It
+found no failing case in the setup budget of the new paths (about 0.6 ns
+against 863.9 ps), the chain lengths, the power target, the choice of 0x00
+and 0xFF as the ends of the range, or the kept and excepted cells of the
+frozen check. The release 1.2 testbench adds ``test=limits``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 33 30 24
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - E1
+     - serious
+     - Copying the fan-in cone of the read data register from the
+       resynthesized netlist replaces the whole released read multiplexer,
+       about 100 sources a bit at B = 4 and some 660 cells. The ECO then
+       adds about 1,000 cells against its goal of 600 and reroutes about 700
+       nets at the crowded west end.
+     - The patch keeps the released read expression and ORs the monitor's
+       word in after it. The ECO adds gates at the inputs of the read data
+       register and copies no existing cone.
+     - The ECO's frozen check with its goals on cells added, cells removed
+       and rerouted nets, and the equivalence of the ECO's netlist with the
+       resynthesized one.
+   * - E2
+     - serious
+     - Sticky bits and a count clocked from the nearest leaf can sit behind
+       a clock gate. The pole broadcast copy's gate opens only at a commit
+       and in reset, so after a core reset 1,000 valid blocks with lane 0 at
+       0xFF leave ``LIMIT_COUNT`` at 0 and ``LIMIT_EVENTS[0]`` clear.
+     - The new flops are clocked from a ``clk_core`` leaf that no gate
+       controls, such as the DAC output registers'.
+     - ``test=limits`` on the ECO's routed netlist (sign-off's gate-level
+       simulation) after a core reset with no pole commit, and the
+       equivalence check.
+   * - E3
+     - minor
+     - The nearest chain at the west end can be the ``clk_reg`` chain, and a
+       ``clk_core`` flop on it races in shift by about 200 ps of insertion
+       difference.
+     - The new flops join the nearest ``clk_core`` chain only.
+     - The scan shift simulation through every chain of the ECO's netlist,
+       and sign-off's hold in the ``shift`` mode.
+   * - E4
+     - minor
+     - A release 1.2 driver on a release 1.1 block reads zero in both
+       registers, as from a healthy release 1.2 channel, so a drifted
+       coefficient set would be reported as clean.
+     - ``LIMIT_EVENTS[31]`` reads 1.
+     - The bench's read of ``LIMIT_EVENTS`` after reset.
