@@ -398,5 +398,57 @@ ci:
 clean-layout:
 	rm -rf $(foreach level,$(LEVELS),build/$(level)/flow build/$(level)/views build/$(level)/pictures build/$(level)/stamps)
 
+# Release 1.2: the limit monitor, a functional ECO on release 1.1's frozen top. The frozen RTL,
+# bench and flow build release 1.1's top as before; the patch is applied to a copy of the sources,
+# which is synthesized and simulated on its own, and the ECO script adds the new cells to the
+# frozen routed top as the flow variant limit_monitor.
+ECO_COPY := build/eco/limit_monitor
+ECO_DESIGN := build/eco/limit_monitor.json
+ECO_SYNTH := build/eco/synth
+ECO_CELLS := build/eco/cells
+ECO_PATCH := eco/limit_monitor/limit_monitor.patch
+ECO_COPY_FILES := rtl tb model design.json tests/conftest.py tests/test_model.py
+ECO_GLUE_TOP := oic_limit_monitor_eco
+ECO_GLUE := eco/limit_monitor/$(ECO_GLUE_TOP).sv
+ECO_GLUE_SDC := eco/limit_monitor/$(ECO_GLUE_TOP).sdc
+ECO_UNIT_SOURCES := $(ECO_COPY)/rtl/oic_limit_monitor.sv
+ECO_NETLIST_SCRIPT := eco/limit_monitor/eco_netlist.py
+ECO_SCRIPT := eco/limit_monitor/eco.tcl
+eco_results := build/oic_top/flow/results/asap7/oic_top/limit_monitor
+eco_logs := build/oic_top/flow/logs/asap7/oic_top
+
+# the patched copy, remade when the patch or a file that it patches changes
+KEY_eco_copy := $(call key,$(ECO_PATCH) scripts/eco_design.py $(shell find $(ECO_COPY_FILES) -type f -not -path "*__pycache__*" | sort),,$(ECO_COPY_FILES))
+$(call stage_results,eco,copy,$(ECO_DESIGN) $(ECO_UNIT_SOURCES))
+
+$(call stamp,eco,copy):
+	$(call stage_start,eco,copy,copy)
+	rm -rf $(ECO_COPY) && mkdir -p $(ECO_COPY)/tests
+	cp -r rtl tb model design.json $(ECO_COPY)/
+	cp tests/conftest.py tests/test_model.py $(ECO_COPY)/tests/
+	patch -p1 --quiet --no-backup-if-mismatch -d $(ECO_COPY) < $(ECO_PATCH)
+	$(PYTHON) scripts/eco_design.py $(ECO_COPY) --out $(ECO_DESIGN)
+	$(stage_done)
+
+include tools/eco.mk
+
+# the ECO on the frozen routed top, then the flow's last steps on its database as a variant of
+# their own, so that the frozen variant stays as it is
+KEY_oic_top_limit_monitor := $(call key,$(ECO_SCRIPT),$(KEY_oic_top_7_eco) $(KEY_eco_cells),$(ECO_HOLD_REPAIR_OPTIONS))
+$(call stage_results,oic_top,limit_monitor,$(addprefix $(eco_results)/6_final.,odb def v spef gds))
+
+$(call stamp,oic_top,limit_monitor): | $(call stamp,oic_top,7_eco) $(call stamp,eco,cells)
+	$(call stage_start,oic_top,limit_monitor,limit_monitor)
+	rm -rf $(eco_results) && mkdir -p $(eco_results)
+	$(call flow,oic_top) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/$(ECO_SCRIPT) RUN_LOG_NAME_STEM=limit_monitor \
+		ECO_RESULTS_DIR=$(CURDIR)/$(eco_results) ECO_CELLS_FILE=$(CURDIR)/$(ECO_CELLS)/cells.tcl > /dev/null
+	grep -h '^eco' $(eco_logs)/eco/limit_monitor.log
+	$(call flow,oic_top) FLOW_VARIANT=limit_monitor do-6_final.sdc do-6_report do-gds
+	$(stage_done)
+
+.PHONY: eco-copy eco-layout
+eco-copy: $(call stamp,eco,copy)
+eco-layout: $(call stamp,oic_top,limit_monitor)
+
 # the project's own checks beside sign-off; this include turns on second expansion, so it stays last
 include tools/checks.mk
