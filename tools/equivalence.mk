@@ -35,20 +35,20 @@ define eq_check
 $(2): | $$(call stamp,$(1),synth)
 	test -f $(4)
 	rm -rf $$(EQ_BUILD)/$(1)/$(3) && mkdir -p $$(EQ_BUILD)/$(1)/$(3)/in
-	gatesyn ref --top $(1) $$(addprefix --lib ,$$(EQ_LIBS)) $$(EQ_BLACK_BOXES_$(1)) --remove-port scan_out \
+	gatesyn ref --top $$(call eq_top,$(1)) $$(addprefix --lib ,$$(EQ_LIBS)) $$(EQ_BLACK_BOXES_$(1)) --remove-port scan_out \
 	    --findings $$(EQ_BUILD)/$(1)/$(3)/in/ref.findings -o $$(EQ_BUILD)/$(1)/$(3)/in/ref.v $$(SYNTH_SOURCES_$(1))
 	$$(if $$(filter %.def,$(4)),NETLIST_LEFS="$$(EQ_LEFS) $$(EQ_LEFS_$(1))" NETLIST_DEF=$(4) \
 	    NETLIST_FILE=$$(EQ_BUILD)/$(1)/$(3)/placed.v openroad -exit -no_init scripts/placed_netlist.tcl \
 	    > $$(EQ_BUILD)/$(1)/$(3)/placed.log 2>&1)
 	$$(PYTHON) scripts/drop_ports.py $$(if $$(filter %.def,$(4)),$$(EQ_BUILD)/$(1)/$(3)/placed.v,$(4)) \
-	    $$(EQ_BUILD)/$(1)/$(3)/in/net.v --top $(1) --port scan_out
+	    $$(EQ_BUILD)/$(1)/$(3)/in/net.v --top $$(call eq_top,$(1)) --port scan_out
 	cp -r build/$(1)/synth/stages $$(EQ_BUILD)/$(1)/$(3)/in/stages
 	printf '%s\n' \
 	    "input_paths:" \
 	    "  - ['in/ref.v', 'in/ref.v.boxes']" \
 	    "  - ['in/net.v', 'in/ref.v.boxes']" \
-	    "verilog_design1_top: '$(1)'" \
-	    "verilog_design2_top: '$(1)'" \
+	    "verilog_design1_top: '$$(call eq_top,$(1))'" \
+	    "verilog_design2_top: '$$(call eq_top,$(1))'" \
 	    "liberty_files: [$$(subst $$(space),$$(comma) ,$$(strip $$(EQ_LIBS)))]" \
 	    "mode: replace" \
 	    "golden_x: $$$$(if grep -q '^x ' $$(EQ_BUILD)/$(1)/$(3)/in/ref.findings; then echo dont_care; else echo free; fi)" \
@@ -68,6 +68,9 @@ endef
 
 comma = ,
 space = $(subst ,, )
+
+# a level's top module, where the level is not named after it
+eq_top = $(or $(EQ_TOP_$(1)),$(1))
 $(foreach level,$(SYNTH_LEVELS),$(eval $(call eq_check,$(level),eq-$(level),eq_synth,build/$(level)/synth/$(level).v)))
 $(foreach level,$(SYNTH_LEVELS),$(eval $(call eq_check,$(level),eq-$(level)-placed,eq_placed,$(EQ_PLACED_$(level)))))
 
@@ -111,3 +114,4 @@ eq-$(1)-layout:
 endef
 EQ_LAYOUT_LIBS_oic_top = $(EQ_BUILD)/oic_tile/views/oic_tile_ss.lib
 $(foreach level,$(SYNTH_LEVELS),$(eval $(call eq_layout,$(level))))
+
