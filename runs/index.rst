@@ -302,6 +302,16 @@ its cell count where the stage gave no area.
      - 0
      - 2,038.6 and 7,389.3 um²
      - `019-release-signoff.rst`_
+   * - 28
+     - both, layouts of run 28
+     - cells by stage and step, no layout run
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 13,099 and 56,325 cells
+     - `020-added-cells-release-1.0.rst`_
    * - 29
      - top, release 1.0's settings
      - global route
@@ -482,5 +492,6 @@ its cell count where the stage gave no area.
 .. _017-rebuilt-top-signoff.rst: 017-rebuilt-top-signoff.rst
 .. _018-mutant-survivors-both-levels.rst: 018-mutant-survivors-both-levels.rst
 .. _019-release-signoff.rst: 019-release-signoff.rst
+.. _020-added-cells-release-1.0.rst: 020-added-cells-release-1.0.rst
 .. _021-top-buffering-trials.rst: 021-top-buffering-trials.rst
 .. _022-release-1.1.rst: 022-release-1.1.rst
