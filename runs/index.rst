@@ -472,6 +472,36 @@ its cell count where the stage gave no area.
      - 0
      - 1,945.9 and 5,755.7 um²
      - `022-release-1.1.rst`_
+   * - 44
+     - tile of run 44, alone and flat in the top
+     - hold per endpoint at global route, routed, sign-off and flat, no layout run
+     - \-
+     - \-
+     - +14.0, +14.3, +12.0, +14.3
+     - \-
+     - \-
+     - \-
+     - `023-release-1.1-findings.rst`_
+   * - 45
+     - top of run 44, again from its placed pins
+     - global route
+     - +14.8
+     - 0
+     - +8.6
+     - \-
+     - \-
+     - 39,053 cells
+     - `023-release-1.1-findings.rst`_
+   * - 46
+     - top, as 45 with repeaters against switching neighbours
+     - global route
+     - +21.2
+     - 0
+     - +1.4
+     - \-
+     - \-
+     - 49,812 cells
+     - `023-release-1.1-findings.rst`_
 
 .. _001-trial-synthesis.rst: 001-trial-synthesis.rst
 .. _002-first-placement.rst: 002-first-placement.rst
@@ -495,3 +525,4 @@ its cell count where the stage gave no area.
 .. _020-added-cells-release-1.0.rst: 020-added-cells-release-1.0.rst
 .. _021-top-buffering-trials.rst: 021-top-buffering-trials.rst
 .. _022-release-1.1.rst: 022-release-1.1.rst
+.. _023-release-1.1-findings.rst: 023-release-1.1-findings.rst
