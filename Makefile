@@ -340,44 +340,53 @@ handoff_sdc = mkdir -p $(handoff_work) && \
 	status=$$?; sed -n '/^hand-off read-back/,$$p' $(handoff_work)/$(1)_$(2)_$(3)_read_back.log | grep -v '^Warning 1010'; \
 	test $$status = 0
 
+# Release 1.2 hands off the tile of release 1.1 and the top of the ECO. $(1) level, with its
+# final results and their stage in handoff_results_LEVEL and handoff_layout_LEVEL, and its views
+# and their stage in handoff_views_LEVEL and handoff_stage_LEVEL
+handoff_results_oic_tile = $(call final,oic_tile)
+handoff_views_oic_tile = build/oic_tile/views
+handoff_stage_oic_tile = 8_views
+handoff_layout_oic_tile = 7_eco
+handoff_results_oic_top = $(eco_results)
+handoff_views_oic_top = $(eco_views)
+handoff_stage_oic_top = limit_monitor_views
+handoff_layout_oic_top = limit_monitor
+
 define handoff_rules
 KEY_$(1)_handoff := $$(call key,constraints/$(1).sdc $$(handoff_scripts) tests/test_handoff.py doc/interface.rst,\
-    $$(KEY_$(1)_7_eco) $$(KEY_$(1)_8_views) $$(KEY_oic_tile_8_views) $$(KEY_macros_views),$$(HANDOFF_MODES) $$(HANDOFF_CORNERS))
+    $$(KEY_$(1)_$$(handoff_layout_$(1))) $$(KEY_$(1)_$$(handoff_stage_$(1))) $$(KEY_oic_tile_8_views) $$(KEY_macros_views),$$(HANDOFF_MODES) $$(HANDOFF_CORNERS))
 $$(call stage_results,$(1),handoff,$(handoff)/$(1)/$(1).gds $(handoff)/$(1)/$(1).v)
 
-$$(call stamp,$(1),handoff): | $$(call stamp,$(1),8_views) $$(call stamp,oic_tile,8_views)
+$$(call stamp,$(1),handoff): | $$(call stamp,$(1),$$(handoff_stage_$(1))) $$(call stamp,oic_tile,8_views)
 	$$(call stage_start,$(1),handoff,handoff)
 	rm -rf $(handoff)/$(1) && mkdir -p $(handoff)/$(1)
-	cp $$(call final,$(1))/6_final.gds $(handoff)/$(1)/$(1).gds
-	cp $$(call final,$(1))/6_final.v $(handoff)/$(1)/$(1).v
-	cp $$(call final,$(1))/6_final.spef $(handoff)/$(1)/$(1).spef
-	cp $$(addprefix build/$(1)/views/$(1),.lef _ss.lib _tt.lib _ff.lib) $(handoff)/$(1)/
+	cp $$(handoff_results_$(1))/6_final.gds $(handoff)/$(1)/$(1).gds
+	cp $$(handoff_results_$(1))/6_final.v $(handoff)/$(1)/$(1).v
+	cp $$(handoff_results_$(1))/6_final.spef $(handoff)/$(1)/$(1).spef
+	cp $$(addprefix $$(handoff_views_$(1))/$(1),.lef _ss.lib _tt.lib _ff.lib) $(handoff)/$(1)/
 	$$(foreach mode,$$(HANDOFF_MODES),$$(foreach corner,$$(HANDOFF_CORNERS),$$(call handoff_sdc,$(1),$$(mode),$$(corner)) && )) true
 	$$(if $$(filter oic_top,$(1)),$$(handoff_top_extras))
 	$$(stage_done)
 endef
 
 # the top's pin order, which the interface document is held to, and the SRAMs' generated views
-handoff_top_extras = $(PYTHON) scripts/pin_order.py --def $(call final,oic_top)/6_final.def --out $(handoff)/oic_top/oic_top_pins.csv && \
+handoff_top_extras = $(PYTHON) scripts/pin_order.py --def $(handoff_results_oic_top)/6_final.def --out $(handoff)/oic_top/oic_top_pins.csv && \
 	HANDOFF_PIN_ORDER=$(handoff)/oic_top/oic_top_pins.csv $(PYTHON) -m pytest -q tests/test_handoff.py -k interface_table && \
 	mkdir -p $(handoff)/oic_top/memories && cp build/macros/*_ss.lib build/macros/*_tt.lib build/macros/*_ff.lib $(handoff)/oic_top/memories/
 
-$(foreach level,$(LEVELS),$(eval $(call handoff_rules,$(level))))
-
-.PHONY: handoff
-handoff: $(foreach level,$(LEVELS),$(call stamp,$(level),handoff))
-	ls -l $(handoff)/*
-
-# Sign-off of both levels from the committed files: the layout, the command at each level, the
-# tile before the top, and the project's own checks. Every step runs; the target fails at the end
-# if any of them failed.
+# Sign-off from the committed files: the frozen layout of both levels and the ECO on the frozen
+# top, the command on the tile, the frozen top and the ECO's top in that order, and the project's
+# own checks on the ECO's layout. Every step runs; the target fails at the end if any of them
+# failed.
 SIGNOFF_CORES ?= 8
-.PHONY: signoff signoff-tile signoff-top
-signoff: layout
+.PHONY: signoff signoff-tile signoff-top signoff-eco
+signoff: layout eco-layout
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-tile || status=1; \
 	$(MAKE) --no-print-directory signoff-top || status=1; \
-	$(MAKE) --no-print-directory -k checks check-floorplan eq-oic_tile-final eq-oic_top-final || status=1; \
+	$(MAKE) --no-print-directory signoff-eco || status=1; \
+	$(MAKE) --no-print-directory -k checks check-floorplan check-floorplan-eco eq-oic_tile-final eq-oic_top-final \
+	    eq-eco-final || status=1; \
 	exit $$status
 
 # SIGNOFF_FLAGS=--release applies the release bars, under which nothing may be open
@@ -388,6 +397,9 @@ signoff-tile:
 
 signoff-top:
 	signoff run signoff/oic_top.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+
+signoff-eco:
+	signoff run signoff/oic_top-limit_monitor.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
 # the checks that run on every landing; the README names this target
 .PHONY: ci
@@ -446,9 +458,41 @@ $(call stamp,oic_top,limit_monitor): | $(call stamp,oic_top,7_eco) $(call stamp,
 	$(call flow,oic_top) FLOW_VARIANT=limit_monitor do-6_final.sdc do-6_report do-gds
 	$(stage_done)
 
-.PHONY: eco-copy eco-layout
+# the ECO top's abstract and timing views, one session a corner as for the frozen levels
+eco_views := build/oic_top/views_limit_monitor
+KEY_oic_top_limit_monitor_views := $(call key,flow/scripts/write_views.tcl,$(KEY_oic_top_limit_monitor))
+$(call stage_results,oic_top,limit_monitor_views,$(addprefix $(eco_views)/oic_top,.lef _ss.lib _tt.lib _ff.lib))
+
+$(call stamp,oic_top,limit_monitor_views): | $(call stamp,oic_top,limit_monitor)
+	$(call stage_start,oic_top,limit_monitor_views,limit_monitor_views)
+	mkdir -p $(eco_views)
+	$(call flow,oic_top) FLOW_VARIANT=limit_monitor run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl RUN_LOG_NAME_STEM=views_ss \
+		CORNERS=slow VIEW_STAGE=6_final VIEW_LIB=$(CURDIR)/$(eco_views)/oic_top_ss.lib VIEW_LEF=$(CURDIR)/$(eco_views)/oic_top.lef
+	$(call flow,oic_top) FLOW_VARIANT=limit_monitor run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl RUN_LOG_NAME_STEM=views_tt \
+		CORNERS=typical VIEW_STAGE=6_final VIEW_LIB=$(CURDIR)/$(eco_views)/oic_top_tt.lib $(view_typical_libs_oic_top)
+	$(call flow,oic_top) FLOW_VARIANT=limit_monitor run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl RUN_LOG_NAME_STEM=views_ff \
+		CORNERS=fast VIEW_STAGE=6_final VIEW_LIB=$(CURDIR)/$(eco_views)/oic_top_ff.lib
+	$(stage_done)
+
+# the ECO top's routed picture, which the README shows
+KEY_oic_top_limit_monitor_picture := $(call key,flow/scripts/layout_picture.tcl,$(KEY_oic_top_limit_monitor),$(PICTURE_EXE))
+$(call stage_results,oic_top,limit_monitor_picture,build/oic_top/pictures/routed_limit_monitor.png)
+
+$(call stamp,oic_top,limit_monitor_picture): | $(call stamp,oic_top,limit_monitor)
+	$(call stage_start,oic_top,limit_monitor_picture,limit_monitor_picture)
+	$(call picture,$(eco_results)/6_final.def,build/oic_top/pictures/routed_limit_monitor.png)
+	$(stage_done)
+
+.PHONY: eco-copy eco-layout eco-views
 eco-copy: $(call stamp,eco,copy)
-eco-layout: $(call stamp,oic_top,limit_monitor)
+eco-layout: $(call stamp,oic_top,limit_monitor) $(call stamp,oic_top,limit_monitor_picture)
+eco-views: $(call stamp,oic_top,limit_monitor_views)
+
+$(foreach level,$(LEVELS),$(eval $(call handoff_rules,$(level))))
+
+.PHONY: handoff
+handoff: $(foreach level,$(LEVELS),$(call stamp,$(level),handoff))
+	ls -l $(handoff)/*
 
 # the project's own checks beside sign-off; this include turns on second expansion, so it stays last
 include tools/checks.mk

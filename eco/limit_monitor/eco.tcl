@@ -392,6 +392,8 @@ puts "eco: [dict size $chain_length] chains of the top, [dict size $chain_of] fl
 
 # Each new flop takes the clock leaf, the scan enable and the chain place of the nearest frozen
 # flop that the ungated clk_core tree clocks, on a chain of the top that stays within 600 flops.
+# A leaf takes at most four new flops, so that its delay and slew move little for the frozen
+# flops on it.
 set hosts {}
 foreach inst [$block getInsts] {
   if { [lsearch -exact $new_flops $inst] >= 0 || ![dict exists $chain_of [$inst getName]] } {
@@ -406,12 +408,18 @@ if { ![llength $hosts] } {
   error "eco: no flop of the top sits on an ungated clk_core leaf"
 }
 set chain_limit 600
+set leaf_limit 4
+set leaf_load [dict create]
 foreach flop $new_flops {
   lassign [dict get $places [$flop getName]] x y
   set best ""
   set best_distance 1e30
   foreach {host point} $hosts {
     if { [dict get $chain_length [dict get $chain_of [$host getName]]] >= $chain_limit } {
+      continue
+    }
+    set leaf [[$host findITerm CLK] getNet]
+    if { [dict exists $leaf_load [$leaf getName]] && [dict get $leaf_load [$leaf getName]] >= $leaf_limit } {
       continue
     }
     lassign $point host_x host_y
@@ -426,6 +434,7 @@ foreach flop $new_flops {
   }
   set chain [dict get $chain_of [$best getName]]
   dict incr chain_length $chain
+  dict incr leaf_load [[[$best findITerm CLK] getNet] getName]
 
   set clock [pin_net $best CLK]
   set enable [pin_net $best SE]
