@@ -444,9 +444,26 @@ $(call stamp,eco,copy):
 
 include tools/eco.mk
 
+# The sign-off's synthesized netlist of release 1.2 is the frozen top's with the ECO's cells added
+# as the layout adds them. A whole new synthesis builds the block state's products anew, whose
+# equivalence with the frozen layout's the sign-off command could not decide (record 024).
+ECO_NETLIST := build/eco/netlist
+KEY_eco_netlist := $(call key,eco/limit_monitor/apply_netlist.py eco/limit_monitor/eco_netlist.py \
+    eco/limit_monitor/frozen_registers.txt,$(KEY_oic_top_synth) $(KEY_eco_cells) $(KEY_eco_synth))
+$(call stage_results,eco,netlist,$(ECO_NETLIST)/oic_top.v)
+
+$(call stamp,eco,netlist): | $(call stamp,oic_top,synth) $(call stamp,eco,cells)
+	$(call stage_start,eco,netlist,netlist)
+	rm -rf $(ECO_NETLIST) && mkdir -p $(ECO_NETLIST)
+	$(PYTHON) eco/limit_monitor/apply_netlist.py build/oic_top/synth/oic_top.v $(ECO_CELLS)/$(ECO_GLUE_TOP).v \
+	    --glue-top $(ECO_GLUE_TOP) --names $(ECO_SYNTH)/oic_top.v --registers eco/limit_monitor/frozen_registers.txt \
+	    --out $(ECO_NETLIST)/oic_top.v
+	$(stage_done)
+
 # the ECO on the frozen routed top, then the flow's last steps on its database as a variant of
 # their own, so that the frozen variant stays as it is
-KEY_oic_top_limit_monitor := $(call key,$(ECO_SCRIPT),$(KEY_oic_top_7_eco) $(KEY_eco_cells),$(ECO_HOLD_REPAIR_OPTIONS))
+KEY_oic_top_limit_monitor := $(call key,$(ECO_SCRIPT) eco/limit_monitor/frozen_registers.txt,$(KEY_oic_top_7_eco) \
+    $(KEY_eco_cells),$(ECO_HOLD_REPAIR_OPTIONS))
 $(call stage_results,oic_top,limit_monitor,$(addprefix $(eco_results)/6_final.,odb def v spef gds))
 
 $(call stamp,oic_top,limit_monitor): | $(call stamp,oic_top,7_eco) $(call stamp,eco,cells)
@@ -483,9 +500,10 @@ $(call stamp,oic_top,limit_monitor_picture): | $(call stamp,oic_top,limit_monito
 	$(call picture,$(eco_results)/6_final.def,build/oic_top/pictures/routed_limit_monitor.png)
 	$(stage_done)
 
-.PHONY: eco-copy eco-layout eco-views
+.PHONY: eco-copy eco-layout eco-views eco-netlist
+eco-netlist: $(call stamp,eco,netlist)
 eco-copy: $(call stamp,eco,copy)
-eco-layout: $(call stamp,oic_top,limit_monitor) $(call stamp,oic_top,limit_monitor_picture)
+eco-layout: $(call stamp,oic_top,limit_monitor) $(call stamp,oic_top,limit_monitor_picture) $(call stamp,eco,netlist)
 eco-views: $(call stamp,oic_top,limit_monitor_views)
 
 $(foreach level,$(LEVELS),$(eval $(call handoff_rules,$(level))))

@@ -3,7 +3,7 @@ include = ["signoff/oic_top.limits.toml", "signoff/oic_top.common.toml"]
 design = "build/eco/limit_monitor.json"
 
 [files]
-synth = "build/eco/synth/oic_top.v"
+synth = "build/eco/netlist/oic_top.v"
 def = "build/oic_top/flow/results/asap7/oic_top/limit_monitor/6_final.def"
 gds = "build/oic_top/flow/results/asap7/oic_top/limit_monitor/6_final.gds"
 

@@ -41,3 +41,30 @@ def test_register_missing_from_the_design_fails(tmp_path):
     result, _ = run("glue_small.v", tmp_path, names="design_without_monitor.v")
     assert result.returncode != 0
     assert "not in the design's netlist" in result.stderr
+
+
+APPLY = ROOT / "eco" / "limit_monitor" / "apply_netlist.py"
+
+
+def apply(registers, tmp_path):
+    out = tmp_path / "frozen_eco.v"
+    result = subprocess.run(
+        [sys.executable, str(APPLY), str(CASES / "frozen_apply.v"), str(CASES / "glue_apply.v"), "--glue-top", "glue_apply",
+         "--names", str(CASES / "glue_apply.v"), "--registers", str(CASES / registers), "--out", str(out)],
+        capture_output=True, text=True)
+    return result, out
+
+
+def test_cells_join_the_frozen_netlist(tmp_path):
+    result, out = apply("registers_apply.txt", tmp_path)
+    assert result.returncode == 0, result.stderr
+    text = out.read_text()
+    assert ".D(limit_monitor_read_data_top)" in text
+    assert "    .A(_6_),\n    .B(limit_monitor_eco_1_)" in text
+    assert text.index("wire limit_monitor_read_data_top;") < text.index(".D(limit_monitor_read_data_top)")
+
+
+def test_missing_frozen_register_fails(tmp_path):
+    result, _ = apply("registers_missing.txt", tmp_path)
+    assert result.returncode != 0
+    assert "no register u_register_block.missing" in result.stderr

@@ -83,16 +83,9 @@ proc pin_net { inst pin } {
 
 # The glue's inputs are the complements of frozen registers, read at the scan flops' QN, and the
 # released read data at the read data register's D pins. Its outputs take those D pins over.
-set register_outputs {
-  core_reset_qn   u_core_reset_sync.second_stage
-  dac_valid_qn    u_egress.dac_valid
-  dac_corr_qn     u_egress.dac_corr
-  state_qn        u_register_block.state
-  access_valid_qn u_register_bridge.access_valid
-  access_write_qn u_register_bridge.access_write
-  access_addr_qn  u_register_bridge.access_addr
-  access_wdata_qn u_register_bridge.access_wdata
-}
+set file [open [file join [file dirname [info script]] frozen_registers.txt]]
+set register_outputs [read $file]
+close $file
 set read_register u_register_bridge.core_rdata
 
 # read data bits that the glue joins: bits 15 to 0 and bit 31

@@ -1,0 +1,1 @@
+enable_qn u_register_block.enable
