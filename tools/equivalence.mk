@@ -42,7 +42,7 @@ $(2): | $$(call stamp,$(1),synth)
 	    > $$(EQ_BUILD)/$(1)/$(3)/placed.log 2>&1)
 	$$(PYTHON) scripts/drop_ports.py $$(if $$(filter %.def,$(4)),$$(EQ_BUILD)/$(1)/$(3)/placed.v,$(4)) \
 	    $$(EQ_BUILD)/$(1)/$(3)/in/net.v --top $$(call eq_top,$(1)) --port scan_out
-	cp -r build/$(1)/synth/stages $$(EQ_BUILD)/$(1)/$(3)/in/stages
+	cp -r $$(or $$(EQ_STAGES_$(1)),build/$(1)/synth/stages) $$(EQ_BUILD)/$(1)/$(3)/in/stages
 	printf '%s\n' \
 	    "input_paths:" \
 	    "  - ['in/ref.v', 'in/ref.v.boxes']" \
