@@ -5,6 +5,7 @@ import argparse
 import json
 import re
 import sys
+from fnmatch import fnmatchcase
 from pathlib import Path
 
 TOKEN = re.compile(r"\\\S+|[A-Za-z_][\w$]*|\d+\s*'\s*[sS]?[bBoOdDhH]\s*[0-9a-fA-FxXzZ_?]+|\d+|[()\[\]{}:;,.=#]")
@@ -361,6 +362,17 @@ class Design:
             bit = source[0]
         raise NetlistError(f"chain behind {format_bit(port_bit)} does not end")
 
+    def pin_bit(self, path, pin):
+        """The net on a pin of a cell given by its path, as (module, canonical bit), or None when open."""
+        module = self.modules[self.top]
+        *parents, name = path.split("/")
+        for parent in parents:
+            module = self.modules[module.by_name[parent][0]]
+        bits = module.by_name[name][1].get(pin, [])
+        if len(bits) != 1:
+            return None
+        return module.name, self.canonical[module.name](bits[0])
+
     def scan_flops(self):
         """Every scan flop of the flattened design, by path."""
         found = []
@@ -378,6 +390,36 @@ class Design:
 
 def format_bit(bit):
     return bit[0] if bit[1] is None else f"{bit[0]}[{bit[1]}]"
+
+
+def check_new_flops(design, chains, pattern):
+    """Faults of the flops that an ECO stitched into the chains. Each new flop must sit before a
+    flop of the frozen design, with only other new flops between them, and share its clock net."""
+    faults = []
+    found = [flop for flop in design.scan_flops() if fnmatchcase(flop, pattern)]
+    if not found:
+        return [f"no scan flop matches {pattern}"]
+    for chain in chains:
+        flops = chain["flops"]
+        new = [fnmatchcase(flop, pattern) for flop in flops]
+        chain["new"] = sum(new)
+        for index, flop in enumerate(flops):
+            if not new[index]:
+                continue
+            host = next((later for later, is_new in zip(flops[index + 1:], new[index + 1:]) if not is_new), None)
+            if host is None:
+                faults.append(f"new flop {flop} is followed by no frozen flop on the chain to "
+                              f"scan_out[{chain['scan_out']}]")
+                continue
+            clock, host_clock = design.pin_bit(flop, "CLK"), design.pin_bit(host, "CLK")
+            if clock is None or clock != host_clock:
+                faults.append(f"new flop {flop} is clocked from {format_clock(clock)}, the frozen flop {host} "
+                              f"after it from {format_clock(host_clock)}")
+    return faults
+
+
+def format_clock(clock):
+    return "no net" if clock is None else f"{format_bit(clock[1])} in {clock[0]}"
 
 
 def sv_list(values):
@@ -429,6 +471,8 @@ def main():
     parser.add_argument("--cells", nargs="+", required=True, help="the kit's cell models, for pin directions")
     parser.add_argument("--scan-in", default="scan_in")
     parser.add_argument("--scan-out", default="scan_out")
+    parser.add_argument("--new-flops", metavar="PATTERN",
+                        help="names of the flops that an ECO stitched into the chains, as a glob on their paths")
     parser.add_argument("--report", help="chain table as JSON")
     parser.add_argument("--include-dir", help="where to write chains.svh and design.svh for the shift testbench")
     options = parser.parse_args()
@@ -461,14 +505,20 @@ def main():
         left_out = sorted(set(design.scan_flops()) - set(on_chains))
         if left_out:
             faults.append(f"{len(left_out)} scan flops lie on no chain, such as {', '.join(left_out[:3])}")
+        if options.new_flops:
+            faults += check_new_flops(design, chains, options.new_flops)
     except (OSError, NetlistError) as error:
         sys.exit(f"trace_chains: {error}")
 
     for chain in chains:
         source = "?" if chain["scan_in"] is None else chain["scan_in"]
+        new = f", {chain['new']} new" if chain.get("new") else ""
         print(f"chain {options.scan_in}[{source}] -> {options.scan_out}[{chain['scan_out']}]: "
-              f"{chain['length']} flops, {'inverting' if chain['inverts'] else 'not inverting'}")
+              f"{chain['length']} flops, {'inverting' if chain['inverts'] else 'not inverting'}{new}")
     print(f"{len(on_chains)} flops on {len(chains)} chains")
+    if options.new_flops:
+        holding = [chain for chain in chains if chain.get("new")]
+        print(f"{sum(chain['new'] for chain in holding)} new flops ({options.new_flops}) on {len(holding)} chains")
     if options.report:
         Path(options.report).write_text(json.dumps({"top": options.top, "chains": chains, "faults": faults}, indent=1) + "\n")
 
