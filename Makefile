@@ -7,6 +7,7 @@ PICTURE_EXE ?= openroad
 .DEFAULT_GOAL := all
 
 include stages.mk
+include check_top.mk
 include tools/synthesis.mk
 include tools/layout.mk
 
