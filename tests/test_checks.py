@@ -29,10 +29,12 @@ def edited(source, folder, old, new, name=None):
 
 # scan shift
 
-def scan(folder, netlist, traced=None):
+def scan(folder, netlist, traced=None, new_flops=None):
     settings = [f"SCAN_NETLISTS_scan_small={netlist}", "SCAN_EXTRA=16"]
     if traced:
         settings.append(f"SCAN_TRACE_NETLISTS_scan_small={traced}")
+    if new_flops:
+        settings.append(f"SCAN_NEW_FLOPS_scan_small={new_flops}")
     return make("check-scan-scan_small", folder, *settings)
 
 
@@ -69,6 +71,63 @@ def test_scan_wrong_parity_fails(tmp_path):
     traced = scan(tmp_path, flipped)
     assert traced.returncode == 0, traced.stdout
     assert "chain scan_in[1] -> scan_out[1]: 3 flops, not inverting" in traced.stdout
+
+
+# An ECO's flop stitched in before flop2, as the limit monitor's are: it takes flop2's clock and
+# the scan path into flop2, and flop2 then shifts from its QN.
+NEW_FLOP = r"\u_limit_monitor.hit[0]$_DFF_P_ "
+FLOP2 = " SDFHx1_ASAP7_75t_L flop2 (.CLK(clk_core), .D(part0_out), .SE(scan_en), .SI(part0_out), .QN(scan_out[0]));\n"
+
+
+def with_new_flop(folder, clock="clk_core", scan_path="part0_out", flop2_scan_path="monitor_out"):
+    netlist = edited(CASES / "scan_small.v", folder, " wire out1;\n", " wire out1;\n wire monitor_out;\n")
+    return edited(netlist, folder, FLOP2,
+                  f" SDFHx1_ASAP7_75t_L {NEW_FLOP} (.CLK({clock}), .D(data_in), .SE(scan_en), .SI({scan_path}), .QN(monitor_out));\n"
+                  + FLOP2.replace(".SI(part0_out)", f".SI({flop2_scan_path})"))
+
+
+def test_scan_new_flop_before_frozen_flop_passes(tmp_path):
+    result = scan(tmp_path, with_new_flop(tmp_path), new_flops="u_limit_monitor.*")
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert "chain scan_in[0] -> scan_out[0]: 4 flops, inverting, 1 new" in result.stdout
+    assert "1 new flops (u_limit_monitor.*) on 1 chains" in result.stdout
+    assert "chain scan_in[0] -> scan_out[0]: 4 flops, inverting, 16 bits right" in result.stdout
+
+
+def test_scan_new_flop_left_off_the_chain_fails(tmp_path):
+    result = scan(tmp_path, with_new_flop(tmp_path, flop2_scan_path="part0_out"), new_flops="u_limit_monitor.*")
+    assert result.returncode != 0
+    assert "FAIL 1 scan flops lie on no chain, such as u_limit_monitor.hit[0]$_DFF_P_" in result.stdout
+
+
+def test_scan_new_flop_cut_from_its_chain_fails(tmp_path):
+    result = scan(tmp_path, with_new_flop(tmp_path, scan_path=""), new_flops="u_limit_monitor.*")
+    assert result.returncode != 0
+    assert "FAIL chain at scan_out[0] is broken after 2 flops" in result.stdout
+    assert "SCAN FAIL" in result.stdout
+
+
+def test_scan_new_flop_on_another_clock_fails(tmp_path):
+    result = scan(tmp_path, with_new_flop(tmp_path, clock="gated_clock"), new_flops="u_limit_monitor.*")
+    assert result.returncode != 0
+    assert ("FAIL new flop u_limit_monitor.hit[0]$_DFF_P_ is clocked from gated_clock in scan_small, "
+            "the frozen flop flop2 after it from clk_core in scan_small") in result.stdout
+
+
+def test_scan_new_flop_last_on_its_chain_fails(tmp_path):
+    netlist = edited(CASES / "scan_small.v", tmp_path, " wire out1;\n", " wire out1;\n wire flop2_out;\n")
+    netlist = edited(netlist, tmp_path, FLOP2,
+                     FLOP2.replace(".QN(scan_out[0])", ".QN(flop2_out)")
+                     + f" SDFHx1_ASAP7_75t_L {NEW_FLOP} (.CLK(clk_core), .D(data_in), .SE(scan_en), .SI(flop2_out), .QN(scan_out[0]));\n")
+    result = scan(tmp_path, netlist, new_flops="u_limit_monitor.*")
+    assert result.returncode != 0
+    assert "FAIL new flop u_limit_monitor.hit[0]$_DFF_P_ is followed by no frozen flop on the chain to scan_out[0]" in result.stdout
+
+
+def test_scan_without_the_new_flops_fails(tmp_path):
+    result = scan(tmp_path, CASES / "scan_small.v", new_flops="u_limit_monitor.*")
+    assert result.returncode != 0
+    assert "FAIL no scan flop matches u_limit_monitor.*" in result.stdout
 
 
 # four-state reset
