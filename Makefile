@@ -252,6 +252,19 @@ check-floorplan: $(call stage_target,tile,3_place) $(call stage_target,top,3_pla
 test-check-floorplan:
 	$(PYTHON) -m unittest discover -s tests -p 'test_check_floorplan.py'
 
+# The top's layout that the checks read (CHECK_TOP_VARIANT) against the same targets, on its
+# routed DEF, since an ECO variant has no placed stage of its own. Every rule of the placed check
+# runs on the routed DEF: placement, utilization, rows, routing and pin layers, scan flops and
+# chains, outline, tiles, channels, memories, keep-outs and port edges. Its utilization also holds
+# the clock tree, the repair cells and the ECO's cells, within the same tolerance.
+routed_top_def = build/oic_top/flow/results/asap7/oic_top/$(CHECK_TOP_VARIANT)/6_final.def
+
+.PHONY: check-floorplan-eco
+check-floorplan-eco: test-check-floorplan
+	@test -f $(routed_top_def) || { echo "FAIL $@: $(routed_top_def) is missing"; exit 1; }
+	$(PYTHON) scripts/check_floorplan.py --level oic_top --config flow/oic_top/config.mk \
+		--def $(routed_top_def) --lef-dir $(PLATFORM_DIR)/lef --lef $(tile_views)/oic_tile.lef
+
 # timing, area and clock figures of a saved stage (REPORT_STAGE, default the placement)
 REPORT_STAGE ?= 3_place
 .PHONY: report-tile report-top

@@ -111,13 +111,15 @@ def read_def(path):
         for match in re.finditer(r"- PLACEMENT[^;]*?RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", section.group(1)):
             design.blockages.append(tuple(int(value) for value in match.groups()))
 
+    # A routed DEF follows each net's connections with its wires, whose points are left out.
     section = re.search(r"^NETS \d+ ;(.*?)^END NETS", text, re.M | re.S)
     if section:
         for entry in re.split(r"\n\s*-\s+", section.group(1)):
             words = entry.split()
             if not words:
                 continue
-            design.nets[words[0]] = re.findall(r"\( (\S+) (\S+) \)", entry)
+            connections = re.split(r"\+ (?:ROUTED|FIXED|COVER|NOSHIELD)\b", entry, maxsplit=1)[0]
+            design.nets[words[0]] = re.findall(r"\( (\S+) (\S+) \)", connections)
     return design
 
 
