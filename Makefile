@@ -294,13 +294,19 @@ CHECKS ?= build/checks
 CELL_CLASS_SIGNOFF ?= build/signoff
 CELL_CLASS_STAGES := base/1_synth base/2_floorplan base/3_3_place_gp base/3_4_place_resized base/3_place \
 	base/4_cts base/5_1_grt base/6_final eco/6_final
-cell_class_power = $(if $(CELL_CLASS_SIGNOFF),--power $(CELL_CLASS_SIGNOFF)/$(1)/power/instances.tsv \
-	--signoff-report $(CELL_CLASS_SIGNOFF)/$(1)/report.json)
+cell_class_power = $(if $(CELL_CLASS_SIGNOFF),--power $(CELL_CLASS_SIGNOFF)/$(call check_signoff,$(1))/power/instances.tsv \
+	--signoff-report $(CELL_CLASS_SIGNOFF)/$(call check_signoff,$(1))/report.json)
+
+# the top's ECO variant, whose final database follows the frozen one and whose new cells are
+# classed by the ECO's own names
+cell_class_variant = $(filter-out eco,$(call check_variant,$(1)))
+cell_class_stages = $(CELL_CLASS_STAGES) $(addsuffix /6_final,$(call cell_class_variant,$(1)))
 
 define cell_class_rules
 .PHONY: cell-classes-$(1)
-cell-classes-$(1): $(foreach stage,$(CELL_CLASS_STAGES),$(CHECKS)/cell_classes/$(1)/$(stage).tsv)
+cell-classes-$(1): $(foreach stage,$(call cell_class_stages,$(1)),$(CHECKS)/cell_classes/$(1)/$(stage).tsv)
 	$(PYTHON) scripts/cell_classes.py --level $(1) --dumps $(CHECKS)/cell_classes/$(1) $(call cell_class_power,$(1)) \
+		$(addprefix --variant ,$(call cell_class_variant,$(1))) \
 		$(foreach stage,4_cts 5_1_grt 6_final,--stage-report build/$(1)/flow/logs/asap7/$(1)/base/report_$(stage).log) \
 		--synthesis build/$(1)/synth/cell_stats.json --rst $(CHECKS)/cell_classes_$(1).rst --csv $(CHECKS)/cell_classes_$(1).csv
 endef

@@ -160,3 +160,49 @@ def test_signoff_power_that_differs_fails(tmp_path):
     result = classes(tmp_path, cases)
     assert result.returncode != 0
     assert "sign-off's power less its macros 0.300 mW" in result.stdout
+
+
+# the limit monitor's ECO on the frozen layout
+
+def eco_classes(folder, cases=CASES):
+    return classes(folder, cases, power=False, extra=["--variant", "limit_monitor"])
+
+
+def test_limit_monitor_cells_are_a_class_of_their_own(tmp_path):
+    result = eco_classes(tmp_path)
+    assert result.returncode == 0, result.stdout + result.stderr
+    rows = table(tmp_path)
+    assert rows["limit monitor ECO"]["final_cells"] == "2"
+    assert rows["limit monitor ECO"]["new_at_stage"] == "2"
+    assert rows["limit monitor ECO"]["stage"] == "limit_monitor"
+    assert rows["repair in the limit monitor ECO"]["final_cells"] == "2"
+    assert rows["ECO"]["final_cells"] == "1"
+    assert rows["total counted by the stage report"]["final_cells"] == "25"
+    assert rows["removed by the limit monitor ECO"]["final_cells"] == "0"
+
+
+def test_frozen_cell_that_the_limit_monitor_removes_is_counted(tmp_path):
+    cases = copy_cases(tmp_path)
+    replace(cases / "limit_monitor" / "6_final.tsv", "hold14\tBUFx2_ASAP7_75t_L\t0.08748\tcell\t-\n", "")
+    result = eco_classes(tmp_path, cases)
+    assert result.returncode == 0, result.stdout + result.stderr
+    rows = table(tmp_path)
+    assert rows["removed by the limit monitor ECO"]["final_cells"] == "1"
+    assert rows["ECO"]["final_cells"] == "0"
+
+
+def test_limit_monitor_cell_of_another_name_fails(tmp_path):
+    cases = copy_cases(tmp_path)
+    with open(cases / "limit_monitor" / "6_final.tsv", "a") as handle:
+        handle.write("spare2\tBUFx2_ASAP7_75t_L\t0.08748\tcell\t-\n")
+    result = eco_classes(tmp_path, cases)
+    assert result.returncode != 0
+    assert "1 cells fit no class: spare2 (BUFx2_ASAP7_75t_L, new at limit_monitor/6_final)" in result.stdout
+
+
+def test_limit_monitor_without_its_dump_fails(tmp_path):
+    cases = copy_cases(tmp_path)
+    (cases / "limit_monitor" / "6_final.tsv").unlink()
+    result = eco_classes(tmp_path, cases)
+    assert result.returncode != 0
+    assert "limit_monitor/6_final.tsv: the stage's dump is missing" in result.stdout
