@@ -4,7 +4,7 @@
 CHECK_TOP_VARIANT ?= limit_monitor
 
 check_top_design_limit_monitor = build/eco/limit_monitor.json
-check_top_synth_limit_monitor = build/eco/synth/oic_top.v
+check_top_synth_limit_monitor = build/eco/netlist/oic_top.v
 check_top_signoff_limit_monitor = oic_top-limit_monitor
 check_top_new_flops_limit_monitor = u_limit_monitor.*
 

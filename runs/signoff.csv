@@ -32,3 +32,21 @@ oic_top,setup_slack_ns,0.024451
 oic_top,synth_cells,29065
 oic_top,timed_endpoints,43346
 oic_top,wire_length_um,571773
+oic_top-limit_monitor,bench_cycles,14137
+oic_top-limit_monitor,bench_samples_per_cycle,8
+oic_top-limit_monitor,bench_window_end_ns,12529
+oic_top-limit_monitor,bench_window_start_ns,8888
+oic_top-limit_monitor,cell_area_um2,5787.78
+oic_top-limit_monitor,core_area_um2,38466
+oic_top-limit_monitor,die_area_um2,70088.5
+oic_top-limit_monitor,excepted_endpoints,14912
+oic_top-limit_monitor,exceptions,11
+oic_top-limit_monitor,hold_slack_ns,0.004356
+oic_top-limit_monitor,max_delays_ns,14.8889
+oic_top-limit_monitor,period_ns,0.8889
+oic_top-limit_monitor,power_mw,122.54
+oic_top-limit_monitor,setup_slack_ns,0.024451
+oic_top-limit_monitor,synth_cells,29286
+oic_top-limit_monitor,timed_endpoints,43506
+oic_top-limit_monitor,top_cell_power_mw,15.0588
+oic_top-limit_monitor,wire_length_um,582183

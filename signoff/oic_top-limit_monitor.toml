@@ -26,6 +26,11 @@ max = 0
 figure = "cells_added"
 max = 600
 
+# about 330 new nets and 170 frozen ones whose pins change, with room for the router's detours
+[[goal]]
+figure = "nets_rerouted"
+max = 800
+
 # release 1.1's 14.97 mW of the top's own cells on the workload at TT, plus 0.3 mW
 [[goal]]
 figure = "top_cell_power_mw"
