@@ -44,6 +44,7 @@ $(call stamp,eco,cells): | $(call stamp,eco,copy) $(call stamp,eco,synth) $(call
 SYNTH_SOURCES_eco = $(ECO_SOURCES)
 EQ_TOP_eco = oic_top
 EQ_STAGES_eco = build/oic_top/synth/stages
+EQ_RESET_eco = rst_core_n: 0, rst_reg_n: 0
 EQ_CLOCKS_eco = $(EQ_CLOCKS_oic_top)
 EQ_BLACK_BOXES_eco = $(EQ_BLACK_BOXES_oic_top)
 EQ_LEFS_eco = $(EQ_LEFS_oic_top)

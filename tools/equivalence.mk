@@ -56,6 +56,7 @@ $(2): | $$(call stamp,$(1),synth)
 	    "clock: [$$(EQ_CLOCKS_$(1))]" \
 	    $$(if $$(findstring $$(comma),$$(EQ_CLOCKS_$(1))),"control_rule: off") \
 	    "constants: {scan_en: 0}" \
+	    $$(if $$(EQ_RESET_$(1)),"reset: {$$(EQ_RESET_$(1))}" "reset_cycles: $$(EQ_RESET_CYCLES)") \
 	    "hints: ['in/stages']" \
 	    "threads: $$(SYNTH_THREADS)" \
 	    "budget_wall_s: $$(EQ_WALL_S)" \
@@ -68,6 +69,9 @@ endef
 
 comma = ,
 space = $(subst ,, )
+
+# a level's reset for a proof from the reset state, held for the specification's shortest reset
+EQ_RESET_CYCLES = 8
 
 # a level's top module, where the level is not named after it
 eq_top = $(or $(EQ_TOP_$(1)),$(1))
