@@ -396,8 +396,8 @@ handoff_top_extras = $(PYTHON) scripts/pin_order.py --def $(handoff_results_oic_
 
 # Sign-off from the committed files: the frozen layout of both levels and the ECO on the frozen
 # top, the command on the tile, the frozen top and the ECO's top in that order, and the project's
-# own checks on the ECO's layout. Every step runs; the target fails at the end if any of them
-# failed.
+# own checks on the ECO's layout, with the equivalence proofs of the three routed netlists beside
+# them. Every step runs; the target fails at the end if any of them failed.
 SIGNOFF_CORES ?= 8
 .PHONY: signoff signoff-tile signoff-top signoff-eco
 signoff: layout eco-layout
@@ -405,8 +405,11 @@ signoff: layout eco-layout
 	$(MAKE) --no-print-directory signoff-tile || status=1; \
 	$(MAKE) --no-print-directory signoff-top || status=1; \
 	$(MAKE) --no-print-directory signoff-eco || status=1; \
-	$(MAKE) --no-print-directory -k checks check-floorplan check-floorplan-eco eq-oic_tile-final eq-oic_top-final \
-	    eq-eco-final || status=1; \
+	$(MAKE) --no-print-directory -k -j 3 eq-oic_tile-final eq-oic_top-final eq-eco-final > build/equivalence.log 2>&1 & \
+	proofs=$$!; \
+	$(MAKE) --no-print-directory -k checks check-floorplan check-floorplan-eco || status=1; \
+	wait $$proofs || status=1; \
+	grep -E '^eqcheck|Verdict' build/equivalence.log; \
 	exit $$status
 
 # SIGNOFF_FLAGS=--release applies the release bars, under which nothing may be open
