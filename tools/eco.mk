@@ -4,7 +4,7 @@
 # proved against. The ECO's own cells come from a second run on the changed unit and its glue,
 # whose ports are the frozen nets that the cells join.
 
-ECO_SOURCES = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ECO_DESIGN))
+ECO_SOURCES = $(if $(wildcard $(ECO_DESIGN)),$(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ECO_DESIGN)))
 
 KEY_eco_synth := $(call key,constraints/oic_top.sdc tools/synth.tcl scripts/cell_stats.py,\
     $(KEY_eco_copy) $(KEY_macros_views),$(SYNTH_SETTINGS) oic_tile)
