@@ -502,6 +502,56 @@ its cell count where the stage gave no area.
      - \-
      - 49,812 cells
      - `023-release-1.1-findings.rst`_
+   * - 47
+     - top, limit monitor ECO on run 44's layout
+     - ECO routed, cells by their neighbours, frozen check PASS
+     - +13.3, flow
+     - 0
+     - +3.3, flow
+     - \-
+     - 0
+     - 234 cells added
+     - `024-limit-monitor-eco.rst`_
+   * - 48
+     - top, as 47 with the flops at the plan's sites
+     - ECO routed
+     - +17.5, flow
+     - 0
+     - +3.2, flow
+     - \-
+     - 0
+     - 238 cells added
+     - `024-limit-monitor-eco.rst`_
+   * - 49
+     - top, as 48 with four new flops a leaf at most
+     - ECO routed, sign-off without function, equiv undecided
+     - +24.5
+     - 0
+     - +4.4
+     - \-
+     - 0
+     - 246 cells added
+     - `024-limit-monitor-eco.rst`_
+   * - 50
+     - top of run 49, frozen netlist with the ECO's cells
+     - sign-off equiv and size, PASS
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 29,286 cells synthesized
+     - `024-limit-monitor-eco.rst`_
+   * - 51
+     - top, ECO from the committed patch
+     - make eco-layout and sign-off with --record, PASS
+     - +24.5
+     - 0
+     - +4.4
+     - \-
+     - 0
+     - 5,787.8 um²
+     - `024-limit-monitor-eco.rst`_
 
 .. _001-trial-synthesis.rst: 001-trial-synthesis.rst
 .. _002-first-placement.rst: 002-first-placement.rst
@@ -526,3 +576,4 @@ its cell count where the stage gave no area.
 .. _021-top-buffering-trials.rst: 021-top-buffering-trials.rst
 .. _022-release-1.1.rst: 022-release-1.1.rst
 .. _023-release-1.1-findings.rst: 023-release-1.1-findings.rst
+.. _024-limit-monitor-eco.rst: 024-limit-monitor-eco.rst
