@@ -237,8 +237,9 @@ frozen check. The release 1.2 testbench adds ``test=limits``.
        word in after it. The ECO adds gates at the inputs of the read data
        register and copies no existing cone.
      - The ECO's frozen check with its goals on cells added, cells removed
-       and rerouted nets, and the equivalence of the ECO's netlist with the
-       resynthesized one.
+       and rerouted nets (run 53: 246 added, none removed, 486 rerouted),
+       and sign-off's equivalence of the ECO's netlist with the frozen
+       netlist plus the ECO's cells.
    * - E2
      - serious
      - Sticky bits and a count clocked from the nearest leaf can sit behind
@@ -248,16 +249,16 @@ frozen check. The release 1.2 testbench adds ``test=limits``.
      - The new flops are clocked from a ``clk_core`` leaf that no gate
        controls, such as the DAC output registers'.
      - ``test=limits`` on the ECO's routed netlist (sign-off's gate-level
-       simulation) after a core reset with no pole commit, and the
-       equivalence check.
+       simulation) after a core reset with no pole commit. The ECO script
+       takes each new flop's leaf from a flop that no clock gate controls.
    * - E3
      - minor
      - The nearest chain at the west end can be the ``clk_reg`` chain, and a
        ``clk_core`` flop on it races in shift by about 200 ps of insertion
        difference.
      - The new flops join the nearest ``clk_core`` chain only.
-     - The scan shift simulation through every chain of the ECO's netlist,
-       and sign-off's hold in the ``shift`` mode.
+     - The scan shift simulation and trace through every chain of the
+       ECO's netlist, and sign-off's hold in the ``shift`` mode.
    * - E4
      - minor
      - A release 1.2 driver on a release 1.1 block reads zero in both

@@ -12,14 +12,19 @@ the top's hierarchy in the chip's timing, GDS merge and LVS. The ports, the
 register map and the outcome wherever requests meet are specified in
 Escalante-OIC interface, and the function in Escalante-OIC plan.
 
-Figures in this document are those of release 1.1 (commit ``8970444``,
-run 44 of the run table), one ``make signoff`` from a clean checkout under
-the sign-off command's release bars, which built both levels, signed them off
-and ran the project's own checks on the same layouts. Release 1.1 replaces
-release 1.0 (commit ``d617c26``) in place: the RTL, ports, pins, outlines,
-constraints and views' formats are the same, and the top has 39,055 standard
-cells instead of 56,325 and draws 14.97 mW in them instead of 17.2 mW.
-
+Figures in this document are those of release 1.2 (commit ``0e86330``,
+run 53 of the run table), one ``make signoff`` from a clean checkout under
+the sign-off command's release bars, which built both levels of release 1.1,
+added the limit monitor to the top as a functional ECO, signed off the tile,
+the frozen top and the ECO's top, and ran the project's own checks on the
+ECO's layout. Release 1.2 replaces release 1.1 (commit ``8970444``) in place,
+with the same pins, pin order, footprint and tile. Its top adds two registers
+in the ``clk_core`` domain, ``LIMIT_EVENTS`` (0x0003) and ``LIMIT_COUNT``
+(0x000A), which count the blocks whose correction reached 0x00 or 0xFF
+(Escalante-OIC interface, Register map). A release 1.1 block reads zero at
+both addresses, so ``LIMIT_EVENTS[31]``, which reads 1, tells the releases
+apart. The ECO added 246 cells to the top and moved none, and its standard
+cells draw 15.06 mW instead of 14.97 mW.
 
 Instances
 =========
@@ -107,7 +112,7 @@ Both clocks enter as ports and are buffered inside the block. ``clk_core``
 enters at the centre of the south edge and feeds the top's registers, the
 eight tile clock pins and a separate buffer at each SRAM. ``clk_reg`` enters
 on the west edge and feeds only the register bridge's front end. The
-insertion delays below are the clock report's, routed and extracted (run 44).
+insertion delays below are the clock report's, routed and extracted (run 53).
 
 .. list-table::
    :header-rows: 1
@@ -116,23 +121,23 @@ insertion delays below are the clock report's, routed and extracted (run 44).
    * - Clock and sinks
      - SS
      - FF
-   * - ``clk_core``, the top's 7,054 registers
-     - 307.6 to 343.7 ps
-     - 184.9 to 207.9 ps
+   * - ``clk_core``, the top's 7,086 registers
+     - 307.7 to 344.1 ps
+     - 184.9 to 208.1 ps
    * - ``clk_core``, the tiles' 16,736 registers
      - 306.1 to 330.9 ps
      - 182.5 to 204.5 ps
    * - ``clk_core``, the eight tile clock pins
-     - 168.3 to 174.6 ps
-     - 100.2 to 111.2 ps
+     - 168.4 to 174.7 ps
+     - 100.2 to 111.3 ps
    * - ``clk_reg``, 87 registers
-     - 142.1 to 145.1 ps
-     - 82.3 to 85.2 ps
+     - 142.4 to 145.1 ps
+     - 82.4 to 85.3 ps
 
 The port budgets of Escalante-OIC interface, Ports, count from the mean clock
 arrival at the block's registers, taken midway between early and late
-arrival. Sign-off measured that mean as below (run 44), and the registers on
-port paths lie within 18.6 ps of it at SS.
+arrival. Sign-off measured that mean as below (run 53), and the registers on
+port paths lie within 18.8 ps of it at SS.
 
 .. list-table::
    :header-rows: 1
@@ -143,13 +148,13 @@ port paths lie within 18.6 ps of it at SS.
      - TT
      - FF
    * - ``clk_core``
-     - 324.9 ps
-     - 241.8 ps
-     - 195.8 ps
+     - 325.2 ps
+     - 242.0 ps
+     - 195.9 ps
    * - ``clk_reg``
-     - 143.6 ps
-     - 105.4 ps
-     - 83.8 ps
+     - 143.8 ps
+     - 105.6 ps
+     - 83.9 ps
 
 The chip's tree must therefore clock the registers that drive and capture the
 block's ports this much later than it clocks the ``clk_core`` and ``clk_reg``
@@ -188,7 +193,7 @@ The reason for each length and the full lists are in Escalante-OIC plan,
 Clocks, resets and modes. At power-up both resets must stay low, with both
 clocks running and ``scan_en`` low, until each has seen its minimum number of
 cycles. They may then rise in either order. The four-state simulation
-(run 44) starts from unknown state in this way, releases each reset after
+(run 53) starts from unknown state in this way, releases each reset after
 exactly its minimum length, and finds ``dac_valid`` known and low from the
 third ``clk_core`` edge and ``reg_ack`` from the third ``clk_reg`` edge, on
 the RTL, the synthesized netlists and the routed netlists. A register access
@@ -206,7 +211,7 @@ Scan
 
 The block has full scan with muxed scan flops and 48 chains, which never mix
 clock domains. The chain lengths are those traced from the routed netlists
-(run 44).
+(run 53). The limit monitor's 32 flops joined five of the top's chains.
 
 .. list-table::
    :header-rows: 1
@@ -223,13 +228,13 @@ clock domains. The chain lengths are those traced from the routed netlists
    * - Fifteen of the top
      - [46:32]
      - ``clk_core``
-     - 469 or 470
+     - 469 to 479
    * - One of the top
      - [47]
      - ``clk_reg``
      - 87
 
-A load of all 23,866 flops takes 523 shift cycles. In the ``shift`` mode
+A load of all 23,898 flops takes 523 shift cycles. In the ``shift`` mode
 ``scan_en`` is high and both clock ports run at 10 ns (100 MHz). ``scan_in``
 and ``scan_en`` are timed with 3.0 ns of input delay and ``scan_out`` with
 3.0 ns of output delay, each against the mean arrival of its chain's clock.
@@ -296,7 +301,7 @@ shared out as 0.5% in the tile and 1.5% in the top.
      - 2%
 
 The top's worst point reads 5.37 mV on VDD. Power was read at TT on the
-bench's sustained workload, which sends eight valid samples a cycle (run 44).
+bench's sustained workload, which sends eight valid samples a cycle (run 53).
 
 .. list-table::
    :header-rows: 1
@@ -305,7 +310,7 @@ bench's sustained workload, which sends eight valid samples a cycle (run 44).
    * - Part
      - Power
    * - Standard cells of the top
-     - 15.0 mW
+     - 15.1 mW
    * - Eight tiles, 2.99 mW each
      - 23.9 mW
    * - Eleven SRAMs, as their Liberty views state
@@ -399,8 +404,8 @@ are generated from it with the ratios of the kit's cells, about 1.5 to SS and
 views is therefore an estimate: the slack of each SRAM path, the clock arrival
 at the SRAMs, the SRAMs' power and the top's drop. The top's sign-off reads
 each tile by its Liberty view. Flat timing with the tiles' netlists and
-parasitics (run 44) gives a setup slack of +15.1 ps at SS and a hold slack of
-+4.7 ps at FF in the ``func`` mode.
+parasitics (run 53) gives a setup slack of +15.1 ps at SS and a hold slack of
++4.1 ps at FF in the ``func`` mode.
 
 
 Open items

@@ -552,6 +552,26 @@ its cell count where the stage gave no area.
      - 0
      - 5,787.8 um²
      - `024-limit-monitor-eco.rst`_
+   * - 52
+     - both, clean checkout at ``935426e`` without the locked files beside it
+     - stopped during the top's sign-off; the tile's lock check had nothing to compare
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - `025-release-1.2.rst`_
+   * - 53
+     - both and the ECO, clean checkout at ``0e86330``
+     - make signoff under the release bars, PASS for tile, top and ECO top (release 1.2)
+     - +22.0, +24.5, +24.5
+     - 0
+     - +12.0, +5.3, +4.4
+     - \-
+     - 0
+     - 1,945.9, 5,755.7 and 5,787.8 um²
+     - `025-release-1.2.rst`_
 
 .. _001-trial-synthesis.rst: 001-trial-synthesis.rst
 .. _002-first-placement.rst: 002-first-placement.rst
@@ -577,3 +597,4 @@ its cell count where the stage gave no area.
 .. _022-release-1.1.rst: 022-release-1.1.rst
 .. _023-release-1.1-findings.rst: 023-release-1.1-findings.rst
 .. _024-limit-monitor-eco.rst: 024-limit-monitor-eco.rst
+.. _025-release-1.2.rst: 025-release-1.2.rst
