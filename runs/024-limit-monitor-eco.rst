@@ -184,7 +184,8 @@ both resets held low for eight cycles (run 51). Each ended as::
 
     Verdict: INCONCLUSIVE (exit 2): no-proof no relation between the registers was found
 
-No case was found in which the designs part. The chain from the RTL to the layout stands on
+No case was found in which the designs part. The release run 53 repeated the third configuration
+with the same verdict after 33 minutes. The chain from the RTL to the layout stands on
 sign-off's rtl and equiv checks, and the eqcheck target stays in ``make signoff`` as an open item.
 
 Not checked

@@ -5,7 +5,10 @@ Release 1.2 adds the limit monitor to release 1.1's routed top as a functional E
 The tile, the frozen RTL, bench, constraints and flow are those of release 1.1. Run 53 is the
 release: one ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout of commit
 ``0e86330`` in a folder beside the locked files, with an empty build folder and the Makefile's
-thread counts.
+thread counts. It took 100 minutes and exited with a failure from one step alone, the project's
+equivalence proof of the ECO's routed netlist, which again gave no verdict (record 024). Every
+sign-off, every project check and the proofs of the tile's and the frozen top's routed netlists
+passed.
 
 Run 52, an earlier attempt from commit ``935426e``, ran in a checkout with no locked files beside
 it, so sign-off's lock check had nothing to compare and read as not applicable for the tile. It
@@ -127,6 +130,10 @@ Not checked
 -----------
 
 The project's equivalence proof of the ECO's routed netlist with the patched RTL gave no verdict
-(record 024); it runs in ``make signoff`` and makes the target exit 1. CI does not run the ECO's
+in run 53 as in record 024, after 33 minutes::
+
+    Verdict: INCONCLUSIVE (exit 2): no-proof no relation between the registers was found
+
+It stays in ``make signoff``, which therefore exits with a failure. CI does not run the ECO's
 layout, so the layout is checked only by ``make signoff``.
 
