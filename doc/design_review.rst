@@ -265,4 +265,71 @@ frozen check. The release 1.2 testbench adds ``test=limits``.
        registers, as from a healthy release 1.2 channel, so a drifted
        coefficient set would be reported as clean.
      - ``LIMIT_EVENTS[31]`` reads 1.
-     - The bench's read of ``LIMIT_EVENTS`` after reset.
+     - The bench's read of ``LIMIT_EVENTS`` after reset, and the proof of
+       the monitor's read word (Proofs of the limit monitor's rules).
+
+Proofs of the limit monitor's rules
+-----------------------------------
+
+``test=limits`` drives a clear against a set and a count write against an
+increment, but a monitor with either rule reversed and its access edge one
+cycle off gives the same traces at the ports. These rules and the monitor's
+other register rules (Escalante-OIC interface, Timing of writes and Requests
+that meet) are therefore proved on the patched RTL with SymbiYosys by
+``tests/eco/test_limit_monitor_proofs.py``, which CI runs once the ECO copy is
+made. Every rule but the last is proved by k-induction from any start state,
+so its proof is not bounded by a trace length, and the last is a check of the
+top's reset fan-in. Each one fails, with a counterexample for the proofs, on a
+copy of the RTL in which its rule is reversed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 26 30
+
+   * - Rule
+     - Proved on
+     - Fails on
+   * - A ``LIMIT_EVENTS`` write performed at edge p clears each bit written as
+       one at p + 1, except a bit that a block sent at p - 1 sets at the same
+       edge, which stays set.
+     - the monitor
+     - clear over set
+   * - A ``LIMIT_COUNT`` write performed at edge p loads the written value at
+       p + 1, and the increment due at that edge is lost.
+     - the monitor
+     - increment over write
+   * - Without a count write or a reset, the count stays at 0xFFFF and
+       otherwise steps by at most one.
+     - the monitor
+     - a count that wraps
+   * - A block sent at edge e sets its lanes' bits and steps the count at
+       e + 2 and not before.
+     - the monitor
+     - the hit one edge late, and one edge early
+   * - A block sent with ``dac_valid`` low changes neither register.
+     - the monitor
+     - invalid blocks counted
+   * - A core reset at the monitor in the cycle of edge p clears both
+       registers at p + 1, whatever write or hit meets it.
+     - the monitor
+     - the reset keeping the sticky bits, and the count
+   * - The read word holds the sticky bits and a set bit 31 at 0x0003, the
+       count at 0x000A, and zero at every other address.
+     - the monitor
+     - bit 31 read as zero
+   * - Both registers hold their reset values from the third edge after
+       ``rst_core_n`` falls, and no block sent before the reset ends sets
+       them.
+     - the top with every unit but the reset synchronizer, the DAC output
+       register and the monitor cut at its ports, for core resets of two
+       cycles or more
+     - the monitor's reset tied low, and ``dac_valid`` kept through the
+       reset
+   * - The monitor's reset depends on ``rst_core_n`` and ``clk_core`` only.
+     - the top, by the monitor's reset fan-in
+     - ``rst_reg_n`` joined to the monitor's reset
+
+The proofs do not reach the routed netlist, which sign-off compares with the
+RTL. Of the register reset they show only that it stays out of the monitor's
+reset. What it does to an access in the bridge and the register block is left
+to the bench.
