@@ -235,6 +235,16 @@ test-eco: $(call stage_target,tile,6_final)
 	  tests/eco/run.sh $$case build/eco_cases/$$case $(call flow,oic_tile) || exit 1; \
 	done
 
+# The limit monitor's ECO on copies of the frozen top and its inputs, each damaged so that the
+# script must refuse it, and once unchanged against the released DEF. It reads the built release
+# and runs no stage, since its stamps are defined further down.
+ECO_REFUSALS = unchanged unknown_register renamed_register gated_leaves full_chains long_chain moved_cell
+.PHONY: test-eco-refusals
+test-eco-refusals:
+	for case in $(ECO_REFUSALS); do \
+	  tests/eco/refusals.sh $$case build/eco_refusals/$$case $(call flow,oic_top) NUM_CORES=$(NUM_CORES) || exit 1; \
+	done
+
 # the placed check's own tests on small bad inputs
 .PHONY: test-check-placed
 test-check-placed:
