@@ -39,18 +39,6 @@ $(call stamp,eco,cells): | $(call stamp,eco,copy) $(call stamp,eco,synth) $(call
 	    --names $(ECO_SYNTH)/oic_top.v --out $(ECO_CELLS)/cells.tcl
 	$(stage_done)
 
-# release 1.2's routed top against the patched copy's RTL, guided by the frozen top's synthesis,
-# whose logic the ECO's layout keeps
-SYNTH_SOURCES_eco = $(ECO_SOURCES)
-EQ_TOP_eco = oic_top
-EQ_STAGES_eco = build/oic_top/synth/stages
-EQ_RESET_eco = rst_core_n: 0, rst_reg_n: 0
-EQ_CLOCKS_eco = $(EQ_CLOCKS_oic_top)
-EQ_BLACK_BOXES_eco = $(EQ_BLACK_BOXES_oic_top)
-EQ_LEFS_eco = $(EQ_LEFS_oic_top)
-EQ_FINAL_eco ?= build/oic_top/flow/results/asap7/oic_top/limit_monitor/6_final.v
-$(eval $(call eq_check,eco,eq-eco-final,eq_final,$(EQ_FINAL_eco)))
-
 .PHONY: eco-synth eco-cells
 eco-synth: $(call stamp,eco,synth)
 eco-cells: $(call stamp,eco,cells)

@@ -67,6 +67,9 @@ $(2): | $$(call stamp,$(1),synth)
 	    status=$$$$?; tail -5 eqcheck.out; echo "eqcheck $(3): exit $$$$status"; exit $$$$status
 endef
 
+# the lines of a log of several proofs that give their verdicts
+EQ_SUMMARY = grep -E '^eqcheck|Verdict'
+
 comma = ,
 space = $(subst ,, )
 
@@ -119,3 +122,33 @@ endef
 EQ_LAYOUT_LIBS_oic_top = $(EQ_BUILD)/oic_tile/views/oic_tile_ss.lib
 $(foreach level,$(SYNTH_LEVELS),$(eval $(call eq_layout,$(level))))
 
+
+# One netlist against another, both read with the kit's cells and the macros' views as boxes:
+# $(1) target, $(2) work folder under the build folder, $(3) top, $(4) golden, $(5) candidate,
+# $(6) libraries. The summary line gives the verdict's reason, which the tests of bad inputs read.
+define eq_netlists
+.PHONY: $(1)
+$(1):
+	test -f $(4) && test -f $(5)
+	test -n "$$(EQ_BUILD)" && test -n "$$(strip $(2))"
+	rm -rf $$(EQ_BUILD)/$$(strip $(2)) && mkdir -p $$(EQ_BUILD)/$$(strip $(2))/in
+	$$(PYTHON) scripts/drop_ports.py $(4) $$(EQ_BUILD)/$$(strip $(2))/in/golden.v --top $(3) --port scan_out
+	$$(PYTHON) scripts/drop_ports.py $(5) $$(EQ_BUILD)/$$(strip $(2))/in/net.v --top $(3) --port scan_out
+	printf '%s\n' \
+	    "input_paths: ['in/golden.v', 'in/net.v']" \
+	    "verilog_design1_top: '$(3)'" \
+	    "verilog_design2_top: '$(3)'" \
+	    "liberty_files: [$$(subst $$(space),$$(comma) ,$$(strip $(6)))]" \
+	    "mode: replace" \
+	    "golden_x: free" \
+	    "clock: [$$(EQ_CLOCKS_$(3))]" \
+	    $$(if $$(findstring $$(comma),$$(EQ_CLOCKS_$(3))),"control_rule: off") \
+	    "constants: {scan_en: 0}" \
+	    "threads: $$(SYNTH_THREADS)" \
+	    "budget_wall_s: $$(EQ_WALL_S)" \
+	    "report_json: report.json" \
+	    "log_file: eqcheck.log" \
+	    > $$(EQ_BUILD)/$$(strip $(2))/job.yaml
+	cd $$(EQ_BUILD)/$$(strip $(2)) && eqcheck --config job.yaml > eqcheck.out 2>&1; \
+	    status=$$$$?; tail -3 eqcheck.out; echo "eqcheck $$(strip $(2)): exit $$$$status"; exit $$$$status
+endef
