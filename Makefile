@@ -419,7 +419,7 @@ signoff: layout eco-layout
 	proofs=$$!; \
 	$(MAKE) --no-print-directory -k checks check-floorplan check-floorplan-eco || status=1; \
 	wait $$proofs || status=1; \
-	grep -E '^eqcheck|Verdict' build/equivalence.log; \
+	$(EQ_SUMMARY) build/equivalence.log; \
 	exit $$status
 
 # SIGNOFF_FLAGS=--release applies the release bars, under which nothing may be open
@@ -532,6 +532,8 @@ $(call stamp,oic_top,limit_monitor_picture): | $(call stamp,oic_top,limit_monito
 	$(call stage_start,oic_top,limit_monitor_picture,limit_monitor_picture)
 	$(call picture,$(eco_results)/6_final.def,build/oic_top/pictures/routed_limit_monitor.png)
 	$(stage_done)
+
+include tools/eco_proof.mk
 
 .PHONY: eco-copy eco-layout eco-views eco-netlist
 eco-netlist: $(call stamp,eco,netlist)
