@@ -407,7 +407,8 @@ handoff_top_extras = $(PYTHON) scripts/pin_order.py --def $(handoff_results_oic_
 # Sign-off from the committed files: the frozen layout of both levels and the ECO on the frozen
 # top, the command on the tile, the frozen top and the ECO's top in that order, and the project's
 # own checks on the ECO's layout, with the equivalence proofs of the three routed netlists beside
-# them. Every step runs; the target fails at the end if any of them failed.
+# them, the ECO's as a chain of three links. Every step runs; the target fails at the end if any
+# of them failed.
 SIGNOFF_CORES ?= 8
 .PHONY: signoff signoff-tile signoff-top signoff-eco
 signoff: layout eco-layout

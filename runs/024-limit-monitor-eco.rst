@@ -180,13 +180,12 @@ Equivalence with the RTL
 The project's own proof of the ECO's routed netlist against the patched RTL did not finish. Three
 configurations were tried, each with the whole hour: guided by the patched top's synthesis
 stages (run 47's netlist), by the frozen top's stages (run 49), and by the frozen stages with
-both resets held low for eight cycles (run 51). Each ended as::
-
-    Verdict: INCONCLUSIVE (exit 2): no-proof no relation between the registers was found
+both resets held low for eight cycles (run 51). Each ended without a verdict, because no relation
+between the registers was found (the log line stands in the tools' log excerpts, release 1.2).
 
 No case was found in which the designs part. The release run 53 repeated the third configuration
 with the same verdict after 33 minutes. The chain from the RTL to the layout stands on
-sign-off's rtl and equiv checks, and the eqcheck target stays in ``make signoff`` as an open item.
+sign-off's rtl and equiv checks, and the proof stays in ``make signoff`` as an open item.
 
 Not checked
 -----------

@@ -130,9 +130,8 @@ Not checked
 -----------
 
 The project's equivalence proof of the ECO's routed netlist with the patched RTL gave no verdict
-in run 53 as in record 024, after 33 minutes::
-
-    Verdict: INCONCLUSIVE (exit 2): no-proof no relation between the registers was found
+in run 53 as in record 024, after 33 minutes, because no relation between the registers was found
+(tools' log excerpts, release 1.2).
 
 It stays in ``make signoff``, which therefore exits with a failure. CI does not run the ECO's
 layout, so the layout is checked only by ``make signoff``.
