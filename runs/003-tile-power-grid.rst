@@ -33,7 +33,8 @@ overflows. M3 straps placed next to the M2 to M5 stacks removed those stacks and
 
 flow/scripts/tile_pdn.tcl takes v7, with M5 straps of each net every 0.54 um and M6 every
 1.08 um. The routed tile of run 7 reads 0.69% on VDD and 0.80% on VSS with the default activity,
-still over the 0.5% share. Record 010 sets this figure against the workload's.
+still over the 0.5% share. Record *Sign-off power and drop of both levels* sets this figure against
+the workload's.
 
 Not checked here: timing and routing of the chosen grid beyond the trial global route (run 6
 routes it).

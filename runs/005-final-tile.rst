@@ -34,6 +34,6 @@ The flow's own drop analysis (SS, default activity, 45.7 mW) reads 0.69% on VDD 
 over the 0.5% share. That activity puts about 40 transitions a cycle through the adder trees,
 some 14 W/mm2, whereas a uniform toggle rate of 0.2 gives 6.3 mW. Padding each full adder by two
 sites on each side gave 0.78% and 0.72% and was not kept. Sign-off's check at the workload's
-activity passes (run 14, record 010).
+activity passes (run 14, record *Sign-off power and drop of both levels*).
 
 Not checked here: sign-off's timing, DRC and LVS of this tile.

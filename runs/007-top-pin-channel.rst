@@ -27,4 +27,5 @@ Cell area               7,448 um2               7,464 um2
 ======================  ======================  ======================
 
 Run 11 was the top on which sign-off's drop check ran (run 15) and on which the clock check found
-the memory arrivals of record 006. Not checked here: sign-off's DRC of the channel.
+the memory arrivals of record *Clock arrival at the top's memories*. Not checked here: sign-off's
+DRC of the channel.

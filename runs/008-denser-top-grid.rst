@@ -24,6 +24,6 @@ memories now stood.
 
 No change was kept, and flow/scripts/top_pdn.tcl stays at M5 every 1.08 um and M6 every 2.16 um.
 Sign-off's drop check later read 0.77% on VDD at the workload's activity on the committed grid,
-against the 1.5% share (run 15, record 010).
+against the 1.5% share (run 15, record *Sign-off power and drop of both levels*).
 
 Not checked here: a denser grid over the spine's logic alone, away from the macros.

@@ -2,7 +2,8 @@ Final top
 =========
 
 Run 13 took the top to GDS on the views of the tile of run 7, with the memory clock buffers of
-record 006, the pin channel of record 007 and the committed grid, and merged the tile's layout
+record *Clock arrival at the top's memories*, the pin channel of record *Pin channel beside the
+code buffer* and the committed grid, and merged the tile's layout
 into the GDS. This is the final top.
 
 ==============  ===========  ===========  ============  ================

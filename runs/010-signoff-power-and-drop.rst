@@ -1,8 +1,10 @@
 Sign-off power and drop of both levels
 ======================================
 
-The flow's own drop analysis left the tile over its 0.5% share (record 005) and the top close to
-its 1.5% share (record 008). Sign-off's power and drop checks were therefore run alone on the
+The flow's own drop analysis left the tile over its 0.5% share (record *Final tile*) and the top
+close to
+its 1.5% share (record *Denser grid in the top's spine*). Sign-off's power and drop checks were
+therefore run alone on the
 routed tile of run 7 (run 14) and on the routed top of run 11 (run 15). Sign-off takes its
 activity from the bench's sustained workload and reads power at TT, whereas the flow's analysis
 is at SS, 0.63 V, with a default activity. Both checks passed at both levels, with a partial

@@ -22,7 +22,8 @@ Every setup miss starts at a scan input and ends at a scan flop's SI pin, mostly
 west end. The worst path, from scan_in[3] into u_lane0/u_partial_sum.u_line.store[4].entry[42], has
 266.7 ps of input delay (the 30% of the period that the constraints give the scan ports in every
 mode) and about 640 ps of BUFx2 repeaters and hold buffers across the die from the east edge. The
-constraints' flow mode takes the scan ports out of setup repair (record 002), so nothing sped these
+constraints' flow mode takes the scan ports out of setup repair (record *First placement of both
+levels*), so nothing sped these
 paths up, while func mode still timed them at the compute period. Shift mode, where they matter,
 passes. The hop from lane 3 to lane 4 met in func mode at SS with +651.8 ps into the hop, +153.4 ps
 across and +77.6 ps out.

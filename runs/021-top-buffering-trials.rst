@@ -2,7 +2,8 @@ Trials on the top's added cells
 ===============================
 
 Runs 29 to 41 took the top from its synthesized netlist through global route, each with one
-change against the one before, to find the causes behind the classes of record 020. Run 29 used
+change against the one before, to find the causes behind the classes of record *Cells added by the
+layout in release 1.0*. Run 29 used
 release 1.0's settings and reproduced run 28's figures exactly (56,325 cells, setup +17.6 ps and
 hold +9.9 ps at global route), so the later runs differ from it by their change alone. All ran
 on the tile views of release 1.0 with 4 threads, except where stated. Cells are standard cells as

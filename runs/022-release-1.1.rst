@@ -3,7 +3,8 @@ Release 1.1
 
 Release 1.1 recovers the cells and power that place and route added to the top in release 1.0,
 with the RTL, the bench, the constraints' budgets, the outlines and the pins unchanged. Its
-layouts come from the flow changes of record 021: no repeaters against switching neighbours at
+layouts come from the flow changes of record *Trials on the top's added cells*: no repeaters
+against switching neighbours at
 the top, hold repaired once at global route with a 3 ps margin, scan chains reordered by clock
 leaf at both levels, a planned scan_en tree at the top and a clock slew bound of 55 ps at the
 top. Run 43 built both levels in the project's checkout, ran the sign-off command on each with

@@ -1,7 +1,7 @@
 Port buffers of the top and hold margin of the tile in release 1.1
 ==================================================================
 
-Record 022 left two figures of release 1.1 without a cause or a derivation. The top's port
+Record *Release 1.1* left two figures of release 1.1 without a cause or a derivation. The top's port
 buffers rose from 555 cells and 0.34 mW in release 1.0 to 801 cells and 0.81 mW, and the tile's
 hold repair margin of 15 ps is release 1.0's fixed figure. Both were studied on the databases,
 logs and sign-off reports of run 44, and no flow file was changed. Runs 45 and 46 took the top
@@ -373,7 +373,8 @@ Not checked
 
 Runs 45 and 46 stop at global route, so the power of the north outputs' routes with the repeaters
 on was not measured, and the move of that power between classes rests on the class totals of
-records 020 and 022. Run 46 is release 1.1's netlist and tile views with the repeaters on, not a
+records *Cells added by the layout in release 1.0* and *Release 1.1*. Run 46 is release 1.1's
+netlist and tile views with the repeaters on, not a
 rebuild of release 1.0, and its counts agree with release 1.0's within one buffer. Release 1.0's
 database was not at hand, so its port buffers were not compared name by name. The derived hold
 margin rests on one layout. A smaller margin changes the repair, so the figure must be confirmed

@@ -1,12 +1,14 @@
 Release 1.2
 ===========
 
-Release 1.2 adds the limit monitor to release 1.1's routed top as a functional ECO (record 024).
+Release 1.2 adds the limit monitor to release 1.1's routed top as a functional ECO (record *Limit
+monitor ECO on the frozen top*).
 The tile, the frozen RTL, bench, constraints and flow are those of release 1.1. Run 53 is the
 release: one ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout of commit
 ``0e86330`` in a folder beside the locked files, with an empty build folder and the Makefile's
 thread counts. It took 100 minutes and exited with a failure from one step alone, the project's
-equivalence proof of the ECO's routed netlist, which again gave no verdict (record 024). Every
+equivalence proof of the ECO's routed netlist, which again gave no verdict (record *Limit monitor
+ECO on the frozen top*). Every
 sign-off, every project check and the proofs of the tile's and the frozen top's routed netlists
 passed.
 
@@ -32,7 +34,8 @@ The rebuilt frozen top's routed DEF and netlist have the checksums of run 44's::
 The lock check passed at each level, with the frozen RTL and bench equal to the locked files,
 and the record check compared each level's figures with ``runs/signoff.csv``: release 1.1's for
 the tile and the frozen top, and run 51's for the ECO's top. The ECO's routed DEF equals run
-51's, so the figures of record 024 hold for the release. The check lists are in
+51's, so the figures of record *Limit monitor ECO on the frozen top* hold for the release. The
+check lists are in
 ``runs/signoff/``.
 
 .. list-table:: Targets of the job, run 53
@@ -130,7 +133,8 @@ Not checked
 -----------
 
 The project's equivalence proof of the ECO's routed netlist with the patched RTL gave no verdict
-in run 53 as in record 024, after 33 minutes, because no relation between the registers was found
+in run 53 as in record *Limit monitor ECO on the frozen top*, after 33 minutes, because no relation
+between the registers was found
 (tools' log excerpts, release 1.2).
 
 It stays in ``make signoff``, which therefore exits with a failure. CI does not run the ECO's
