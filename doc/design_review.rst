@@ -238,8 +238,9 @@ frozen check. The release 1.2 testbench adds ``test=limits``.
        register and copies no existing cone.
      - The ECO's frozen check with its goals on cells added, cells removed
        and rerouted nets (run 53: 246 added, none removed, 486 rerouted),
-       and sign-off's equivalence of the ECO's netlist with the frozen
-       netlist plus the ECO's cells.
+       sign-off's equivalence of the ECO's netlist with the frozen netlist
+       plus the ECO's cells, and the proof chain from the patched RTL to the
+       routed netlist through a whole synthesis of the patched RTL.
    * - E2
      - serious
      - Sticky bits and a count clocked from the nearest leaf can sit behind
@@ -250,7 +251,9 @@ frozen check. The release 1.2 testbench adds ``test=limits``.
        controls, such as the DAC output registers'.
      - ``test=limits`` on the ECO's routed netlist (sign-off's gate-level
        simulation) after a core reset with no pole commit. The ECO script
-       takes each new flop's leaf from a flop that no clock gate controls.
+       takes each new flop's leaf from a flop that no clock gate controls,
+       and refuses a top whose every ``clk_core`` leaf is gated
+       (``make test-eco-refusals``).
    * - E3
      - minor
      - The nearest chain at the west end can be the ``clk_reg`` chain, and a
