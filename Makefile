@@ -15,7 +15,7 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 LEVELS := oic_tile oic_top
 
 # DFFHQx4 has no scan twin; the platform sets this list, so it goes on the flow's command line
-DONT_USE_CELLS := x1p_ASAP7 xp_ASAP7 SDF ICG DFFHQx4 _ASAP7_75t_R
+DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_R
 
 # the top runs alone on more threads
 cores = $(if $(filter oic_top,$(1)),$(TOP_CORES),$(NUM_CORES))
@@ -162,7 +162,7 @@ write_def = ODB_FILE=$(1) DEF_FILE=$(2) $(OPENROAD_EXE) -exit -no_init $(FLOW_HO
 # abstract, which does not exist yet at that stage.
 PLACED_CHECK_EXE ?= openroad
 placed_check_scripts := scripts/check_placed.tcl
-placed_lefs = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_28__1x_220121a.lef) \
+placed_lefs = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_220121a.lef) \
 	$(if $(filter oic_top,$(1)),$(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef $(tile_views)/oic_tile.lef)
 placed_check = PLACED_DEF=$(call results,$(1))/3_place.def PLACED_LEFS="$(call placed_lefs,$(1))" PLACED_CONFIG=flow/$(1)/config.mk \
 	$(PLACED_CHECK_EXE) -exit -no_init -no_splash -threads $(call cores,$(1)) scripts/check_placed.tcl \
@@ -204,7 +204,7 @@ $(foreach level,$(LEVELS),$(eval $(call view_rules,$(level))))
 
 picture = mkdir -p $(dir $(2)) && QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(1) PICTURE_FILE=$(2) PICTURE_LEFS="$(PICTURE_LEFS)" \
 	$(PICTURE_EXE) -exit -no_init -no_splash flow/scripts/layout_picture.tcl
-PICTURE_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_28__1x_220121a.lef) \
+PICTURE_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_220121a.lef) \
 	$(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef $(tile_views)/oic_tile.lef
 
 stage_target = $(call stamp,oic_$(1),$(2))
@@ -402,7 +402,7 @@ endef
 # the top's pin order, which the interface document is held to, and the SRAMs' generated views
 handoff_top_extras = $(PYTHON) scripts/pin_order.py --def $(handoff_results_oic_top)/6_final.def --out $(handoff)/oic_top/oic_top_pins.csv && \
 	HANDOFF_PIN_ORDER=$(handoff)/oic_top/oic_top_pins.csv $(PYTHON) -m pytest -q tests/test_handoff.py -k interface_table && \
-	mkdir -p $(handoff)/oic_top/memories && cp build/macros/_ss.lib build/macros/_tt.lib build/macros/_ff.lib $(handoff)/oic_top/memories/
+	mkdir -p $(handoff)/oic_top/memories && cp build/macros/*_ss.lib build/macros/*_tt.lib build/macros/*_ff.lib $(handoff)/oic_top/memories/
 
 # Sign-off from the committed files: the frozen layout of both levels and the ECO on the frozen
 # top, the command on the tile, the frozen top and the ECO's top in that order, and the project's
@@ -464,7 +464,7 @@ eco_results := build/oic_top/flow/results/asap7/oic_top/limit_monitor
 eco_logs := build/oic_top/flow/logs/asap7/oic_top
 
 # the patched copy, remade when the patch or a file that it patches changes
-KEY_eco_copy := $(call key,$(ECO_PATCH) scripts/eco_design.py $(shell find $(ECO_COPY_FILES) -type f -not -path "__pycache__" | sort),,$(ECO_COPY_FILES))
+KEY_eco_copy := $(call key,$(ECO_PATCH) scripts/eco_design.py $(shell find $(ECO_COPY_FILES) -type f -not -path "*__pycache__*" | sort),,$(ECO_COPY_FILES))
 $(call stage_results,eco,copy,$(ECO_DESIGN) $(ECO_UNIT_SOURCES))
 
 $(call stamp,eco,copy):
