@@ -1,12 +1,12 @@
 # equivalence of the ECO's routed top with the patched copy's RTL, by gatesyn and eqcheck
 
-# The proof of the ECO's routed top against the patched copy's RTL is a chain of three links,
-# since no single proof decided (run record Limit monitor: equivalence, rule proofs and
-# refusals). The patched copy is synthesized once more with the operators of the frozen build,
-# whose choices a second run of the frozen synthesis writes; that run must give the frozen
-# netlist byte for byte, or its choices describe another netlist. Each link then compares two designs that differ little: the patched RTL with that netlist, guided by
-# its own stages, that netlist with the ECO's synthesized netlist (files.synth of the sign-off),
-# and that with the routed netlist.
+# The proof of the ECO's routed top against the patched copy's RTL is a chain of three links, since
+# no single proof decided (run record Limit monitor: equivalence, rule proofs and refusals). The
+# patched copy is synthesized once more with the operators of the frozen build, whose choices a
+# second run of the frozen synthesis writes; that run must give the frozen netlist byte for byte, or
+# its choices describe another netlist. Each link then compares two designs that differ little: the
+# patched RTL with that netlist, guided by its own stages, that netlist with the ECO's synthesized
+# netlist (files.synth of the sign-off), and that with the routed netlist.
 ECO_LIKE := build/eco/like
 KEY_eco_like := $(call key,tools/synth_like.tcl tools/synth.tcl constraints/oic_top.sdc,\
     $(KEY_oic_top_synth) $(KEY_eco_copy) $(KEY_macros_views),$(SYNTH_SETTINGS) oic_tile)
