@@ -549,5 +549,8 @@ $(foreach level,$(LEVELS),$(eval $(call handoff_rules,$(level))))
 handoff: $(foreach level,$(LEVELS),$(call stamp,$(level),handoff))
 	ls -l $(handoff)/*
 
+# the speed-grade study, outside every release target
+include study/speed_grade.mk
+
 # the project's own checks beside sign-off; this include turns on second expansion, so it stays last
 include tools/checks.mk

@@ -572,6 +572,196 @@ its cell count where the stage gave no area.
      - 0
      - 1,945.9, 5,755.7 and 5,787.8 um²
      - `025-release-1.2.rst`_
+   * - 54
+     - tile and top at 800 ps, release 1.2's patched copy
+     - global route, and flat timing
+     - -1.6, +14.5 (flat +6.5)
+     - -5.6, 0
+     - +10.3, +5.8
+     - \-
+     - \-
+     - 2,013 and 5,814 um²
+     - `028-speed-grade-study.rst`_
+   * - 55
+     - tile and top at 800 ps, retimed adders in the tile
+     - global route, and flat timing
+     - +0.5, +19.3 (flat +13.0)
+     - 0
+     - +6.9, +4.9
+     - \-
+     - \-
+     - 2,082 and 5,846 um²
+     - `028-speed-grade-study.rst`_
+   * - 56
+     - tile at 800 ps, no SLVT in layout repair
+     - global route
+     - -112.2
+     - -13,667.6
+     - +4.3
+     - \-
+     - \-
+     - 1,992 um²
+     - `028-speed-grade-study.rst`_
+   * - 57
+     - top at 760 ps, tiles of run 54
+     - global route
+     - +13.7
+     - 0
+     - +7.3
+     - \-
+     - \-
+     - 5,838 um²
+     - `028-speed-grade-study.rst`_
+   * - 58
+     - tile at 800 ps, sizing keeps synthesis' Vt
+     - global route
+     - -23.2
+     - -702.0
+     - +5.9
+     - \-
+     - \-
+     - 2,024 um²
+     - `028-speed-grade-study.rst`_
+   * - 59
+     - top at 700 ps, tiles of run 54
+     - global route
+     - -38.8
+     - -6,437.9
+     - +8.0
+     - \-
+     - \-
+     - 5,897 um²
+     - `028-speed-grade-study.rst`_
+   * - 60
+     - tile at 830 ps
+     - global route
+     - -11.0
+     - -196.3
+     - +9.3
+     - \-
+     - \-
+     - 1,971 um²
+     - `028-speed-grade-study.rst`_
+   * - 61
+     - tile at 860 ps
+     - global route
+     - -5.2
+     - -89.0
+     - +11.7
+     - \-
+     - \-
+     - 1,964 um²
+     - `028-speed-grade-study.rst`_
+   * - 62
+     - tile and top at 800 ps, retimed adders and port budgets
+     - global route, and flat timing
+     - +3.8, +11.8 (flat +11.7)
+     - 0
+     - +15.0, +4.3
+     - \-
+     - \-
+     - 2,093 and 5,820 um²
+     - `028-speed-grade-study.rst`_
+   * - 63
+     - tile at 800 ps, port budgets
+     - global route
+     - -0.9
+     - -2.5
+     - +12.4
+     - \-
+     - \-
+     - 1,995 um²
+     - `028-speed-grade-study.rst`_
+   * - 64
+     - tile and top at 800 ps, lean retiming and port budgets
+     - global route, and flat timing
+     - -0.3, +12.6 (flat +13.3)
+     - -0.3, 0
+     - +12.0, +3.6
+     - \-
+     - \-
+     - 2,034 and 5,916 um²
+     - `028-speed-grade-study.rst`_
+   * - 65
+     - tile and top at 800 ps, as 64 with the tile started at 62%
+     - global route, and flat timing
+     - +0.2, +20.5 (flat +12.4)
+     - 0
+     - +14.5, +5.4
+     - \-
+     - \-
+     - 2,018 and 5,817 um²
+     - `028-speed-grade-study.rst`_
+   * - 66
+     - tile at 800 ps, as 65 with placer seed 2
+     - global route
+     - +5.4
+     - 0
+     - +11.2
+     - \-
+     - \-
+     - 2,036 um²
+     - `028-speed-grade-study.rst`_
+   * - 67
+     - tile at 800 ps, as 65 with placer seed 3
+     - global route
+     - +4.4
+     - 0
+     - +15.0
+     - \-
+     - \-
+     - 2,033 um²
+     - `028-speed-grade-study.rst`_
+   * - 68
+     - tile at 820 ps, as 65
+     - global route
+     - +6.7
+     - 0
+     - +15.0
+     - \-
+     - \-
+     - 2,050 um²
+     - `028-speed-grade-study.rst`_
+   * - 69
+     - tile at 780 ps, as 65
+     - global route
+     - +1.2
+     - 0
+     - +14.3
+     - \-
+     - \-
+     - 2,041 um²
+     - `028-speed-grade-study.rst`_
+   * - 70
+     - top at 740 ps, tiles of run 54
+     - global route
+     - +3.4
+     - 0
+     - +9.0
+     - \-
+     - \-
+     - 5,894 um²
+     - `028-speed-grade-study.rst`_
+   * - 71
+     - tile at 760 ps, as 65
+     - global route
+     - -9.7
+     - -159.9
+     - +10.7
+     - \-
+     - \-
+     - 2,029 um²
+     - `028-speed-grade-study.rst`_
+   * - 72
+     - top at 720 ps, tiles of run 54
+     - global route
+     - -33.9
+     - -3,338.5
+     - +8.2
+     - \-
+     - \-
+     - 5,855 um²
+     - `028-speed-grade-study.rst`_
 
 .. _001-trial-synthesis.rst: 001-trial-synthesis.rst
 .. _002-first-placement.rst: 002-first-placement.rst
@@ -598,3 +788,4 @@ its cell count where the stage gave no area.
 .. _023-release-1.1-findings.rst: 023-release-1.1-findings.rst
 .. _024-limit-monitor-eco.rst: 024-limit-monitor-eco.rst
 .. _025-release-1.2.rst: 025-release-1.2.rst
+.. _028-speed-grade-study.rst: 028-speed-grade-study.rst
