@@ -762,6 +762,106 @@ its cell count where the stage gave no area.
      - \-
      - 5,855 um²
      - `028-speed-grade-study.rst`_
+   * - 73
+     - both and the ECO, rebuild of release 1.2 in an empty build folder, twice
+     - make layout eco-layout; routed DEF and netlists equal release 1.2's
+     - +22.0, +24.5, +24.5
+     - 0
+     - +12.0, +5.3, +4.4
+     - \-
+     - 0
+     - 1,945.9, 5,755.7 and 5,787.8 um²
+     - `026-limit-monitor-proofs.rst`_
+   * - 74
+     - top, cause of the ECO proof's missing verdict
+     - frozen top's proof passes; the ECO job with the frozen stages has nothing open once its lemmas are assumed
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - `026-limit-monitor-proofs.rst`_
+   * - 75
+     - top, synthesis of the patched copy like the frozen one, and two direct proofs
+     - 57 of 64 operators as before; direct proof stopped without a verdict, paired registers refused
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 29,121 cells synthesized
+     - `026-limit-monitor-proofs.rst`_
+   * - 76
+     - top, the chain of three proofs
+     - each link equivalent in under 15 s
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - `026-limit-monitor-proofs.rst`_
+   * - 77
+     - top, direct proof guided by the ladder through both netlists
+     - equivalent in 42 minutes
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - `026-limit-monitor-proofs.rst`_
+   * - 78
+     - top, tests of the ECO: bad netlists, refusals, rule proofs
+     - both proofs fail on both bad netlists; six refusals stop with their messages; 21 rule tests pass
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - `026-limit-monitor-proofs.rst`_
+   * - 79
+     - both, clean checkout at ``bf6b25e``
+     - stopped at the tile's placed check: the cell LEF list was empty
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - `027-release-1.2.1.rst`_
+   * - 80
+     - both, clean checkout at ``2ddfce6``
+     - stopped a minute in, to add the direct proof
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - `027-release-1.2.1.rst`_
+   * - 81
+     - both and the ECO, clean checkout at ``9e52c06``
+     - make signoff under the release bars, PASS for tile, top and ECO top, every proof decided (release 1.2.1)
+     - +22.0, +24.5, +24.5
+     - 0
+     - +12.0, +5.3, +4.4
+     - \-
+     - 0
+     - 1,945.9, 5,755.7 and 5,787.8 um²
+     - `027-release-1.2.1.rst`_
+   * - 82
+     - both and the ECO, contingency checkout with the chain alone in make signoff
+     - stopped after the tile's sign-off passed, once run 81's direct proof decided
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - `027-release-1.2.1.rst`_
 
 .. _001-trial-synthesis.rst: 001-trial-synthesis.rst
 .. _002-first-placement.rst: 002-first-placement.rst
@@ -788,4 +888,6 @@ its cell count where the stage gave no area.
 .. _023-release-1.1-findings.rst: 023-release-1.1-findings.rst
 .. _024-limit-monitor-eco.rst: 024-limit-monitor-eco.rst
 .. _025-release-1.2.rst: 025-release-1.2.rst
+.. _026-limit-monitor-proofs.rst: 026-limit-monitor-proofs.rst
+.. _027-release-1.2.1.rst: 027-release-1.2.1.rst
 .. _028-speed-grade-study.rst: 028-speed-grade-study.rst
