@@ -27,11 +27,11 @@ apart. The ECO added 246 cells to the top and moved none, and its standard
 cells draw 15.06 mW instead of 14.97 mW.
 
 Release 1.2.1 (commit ``9e52c06``, run 81) has release 1.2's layout: the
-same routed DEF and netlist of
-both levels and of the ECO's top, so the same GDS, LEF, Liberty, SPEF and pin
-order, and every figure here holds for it. It adds a decided equivalence
-proof of the ECO's routed top against the RTL and proofs of the monitor's
-register rules, and changes nothing that chip integration reads.
+same routed DEF and netlist of both levels and of the ECO's top, so the same
+GDS, LEF, Liberty, SPEF and pin order, and every figure here holds for it.
+It adds a decided equivalence proof of the ECO's routed top against the RTL
+and proofs of the monitor's register rules, and changes nothing that chip
+integration reads.
 
 Instances
 =========
