@@ -122,7 +122,7 @@ The keys that let something off, each named in the pass lines:
 
    * - Key
      - Reason
-   * - mode replace
+   * - mode replace, registers free
      - Registers are free so that synthesis may merge, copy or invert them; the claim is one way,
        the implementation against the specification.
    * - constants ``scan_en: 0``
