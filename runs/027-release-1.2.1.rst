@@ -103,7 +103,8 @@ placed levels.
 Outside ``make signoff``, in the project's checkout with the same stage keys: the ECO script's
 refusals (``make test-eco-refusals``), both proofs on the two bad netlists (``make test-eq-eco``)
 and the monitor's rule proofs, all in run 78. CI passed 11 of 11 steps in 20.5 minutes in a fresh
-clone of commit ``1afa775``, and again in a fresh clone of the commit that lands this record.
+clone of commit ``1afa775``, and in 18.3 minutes in a fresh clone of commit ``a259c3b``, which
+has this record; the commits after it change documents only.
 
 Not checked
 -----------
