@@ -1,4 +1,4 @@
-# Escalante-OIC lane tile, from the block implementation specification
+# Escalante-OIC lane tile, from the block implementation specification, at the 1.25 GHz speed grade
 
 kind = "block"
 kit = "asap7"
@@ -15,11 +15,11 @@ ir_drop_pct = 0.5
 top_layer = "M6"
 top_supply_layer = "M6"
 
-# clock, functional mode
+# clock, functional mode: 1.25 GHz, the speed grade's DAC rate over eight
 [[timing.clock]]
 name = ["clk_core"]
 modes = ["func"]
-period_ns = 0.8889
+period_ns = 0.8
 uncertainty_ns = [0.008, 0.025]
 
 # clock, scan shift at 100 MHz
@@ -29,7 +29,4 @@ modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.025]
 
-# outline at RTL freeze: 90.29 x 35.10 um, from the 60% starting utilization
-[[goal]]
-figure = "die_area_um2"
-max = 3170
+# the outline goal is added at the speed grade's RTL freeze, from the 60% starting utilization

@@ -1,4 +1,4 @@
-# Escalante-OIC top level, from the block implementation specification
+# Escalante-OIC top level, from the block implementation specification, at the 1.25 GHz speed grade
 
 kind = "block"
 kit = "asap7"
@@ -15,15 +15,15 @@ ir_drop_pct = 1.5
 top_layer = "M7"
 top_supply_layer = "M9"
 
-# SRAM power for the drop analysis
+# SRAM power for the drop analysis: the specification's 1.5 and 4 mW at 1.125 GHz, scaled to 1.25 GHz
 [power]
-macro_mw = { fakeregfile_64x64 = 1.5, fakeram_256x128 = 4.0 }
+macro_mw = { fakeregfile_64x64 = 1.67, fakeram_256x128 = 4.45 }
 
-# clocks, functional mode
+# clocks, functional mode: 1.25 GHz, the speed grade's DAC rate over eight
 [[timing.clock]]
 name = ["clk_core"]
 modes = ["func"]
-period_ns = 0.8889
+period_ns = 0.8
 uncertainty_ns = [0.008, 0.025]
 
 [[timing.clock]]
@@ -82,7 +82,4 @@ output_ns = [0.0, 1.8]
 figure = "bench_samples_per_cycle"
 min = 8
 
-# outline at RTL freeze: 395.71 x 176.85 um, from the 52% starting utilization
-[[goal]]
-figure = "die_area_um2"
-max = 70089
+# the outline goal is added at the speed grade's RTL freeze, from the 52% starting utilization

@@ -10,11 +10,13 @@ module oic_tb;
   localparam int ADDRESS_ID = 'h0000;
   localparam int ADDRESS_STATUS = 'h0001;
   localparam int ADDRESS_EVENTS = 'h0002;
+  localparam int ADDRESS_LIMIT_EVENTS = 'h0003;
   localparam int ADDRESS_CAPTURE_ARM = 'h0004;
   localparam int ADDRESS_UPDATE_START = 'h0005;
   localparam int ADDRESS_POLE_COMMIT = 'h0006;
   localparam int ADDRESS_LMS_STEP = 'h0008;
   localparam int ADDRESS_OBS_ALIGN = 'h0009;
+  localparam int ADDRESS_LIMIT_COUNT = 'h000a;
   localparam int ADDRESS_POLE_SHADOW = 'h0100;
   localparam int ADDRESS_POLE_ACTIVE = 'h0200;
   localparam int ADDRESS_COEF = 'h1000;
@@ -36,6 +38,16 @@ module oic_tb;
   localparam int TRAFFIC_LEVELS = 2;
   localparam int TRAFFIC_ALTERNATE = 3;
   localparam int TRAFFIC_PATTERN = 4;
+  localparam int TRAFFIC_CHOICE = 5;
+
+  // on-counts of the words that the limits run writes, with their corrections at zero state
+  localparam int COUNT_NEUTRAL = 20;
+  localparam int COUNT_HIGH_SATURATED = 40;
+  localparam int COUNT_HIGH_EXACT = 41;
+  localparam int COUNT_LOW_EXACT = 42;
+  localparam int COUNT_LOW_SATURATED = 43;
+  localparam int COUNT_BELOW_HIGH = 44;
+  localparam int COUNT_ABOVE_LOW = 45;
 
   localparam int ACCESS_TIMEOUT = 400;
   localparam int HELD_TIMEOUT = 4000;
@@ -143,6 +155,7 @@ module oic_tb;
   int dwell_max;
   int change_lane_fixed;
   int pattern_count[8];
+  int choice_counts[$];
   int obs_gap_percent;
   int obs_gap_max;
   int obs_gap_left;
@@ -216,6 +229,33 @@ module oic_tb;
   int shadow_pole[MAX_BRANCHES][POWERS];
   bit [31:0] staging;
 
+  // limit monitor: candidate histories and the accesses that reach it
+  limit_monitor limit_candidates[$];
+  limit_block limit_sent[LIMIT_HISTORY];
+  bit limit_write_open;
+  bit limit_write_droppable;
+  int limit_write_first;
+  int limit_write_last;
+  bit limit_read_open;
+  int limit_reads;
+  int limit_reads_exact;
+  int limit_widest_read;
+  int limit_writes;
+  int limit_clears_meeting_sets;
+  int limit_loads_meeting_increments;
+  int limit_candidates_most;
+  int commits_since_core_reset;
+  string limit_section;
+
+  // limit blocks as sent, for the limits run's own figures
+  int limit_valid_blocks;
+  int limit_single_lane[8];
+  int limit_several_lanes;
+  int limit_near[8];
+  int limit_ends[4][8];
+  int limit_invalid_blocks;
+  int limit_invalid_unset;
+
   // edges at which a coefficient copy may be read
   int lane_reads_barred_from;
   int lane_reads_barred_to;
@@ -279,6 +319,11 @@ module oic_tb;
   endfunction
 
   task automatic finish_run();
+    if (limit_reads + limit_writes > 0) begin
+      $display("limit monitor: %0d reads checked, %0d of them exact and %0d within their window (at most %0d values), %0d writes, at most %0d candidate histories",
+               limit_reads, limit_reads_exact, limit_reads - limit_reads_exact, limit_widest_read, limit_writes,
+               limit_candidates_most);
+    end
     if (error_count == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -290,6 +335,7 @@ module oic_tb;
   // start state: both resets asserted from time zero at their minimum lengths
   initial begin
     datapath first_candidate;
+    limit_monitor first_limit;
     error_count = 0;
     trace = 0;
     branches = MAX_BRANCHES;
@@ -375,6 +421,33 @@ module oic_tb;
     update_start_ack = NEVER;
     copy_violations_reported = 0;
     for (int i = 0; i < 8; i++) pattern_count[i] = 32;
+    limit_candidates.delete();
+    first_limit = new;
+    limit_candidates.push_back(first_limit);
+    foreach (limit_sent[e]) limit_sent[e] = '0;
+    limit_write_open = 0;
+    limit_write_droppable = 0;
+    limit_write_first = NEVER;
+    limit_write_last = NEVER;
+    limit_read_open = 0;
+    limit_reads = 0;
+    limit_reads_exact = 0;
+    limit_widest_read = 0;
+    limit_writes = 0;
+    limit_clears_meeting_sets = 0;
+    limit_loads_meeting_increments = 0;
+    limit_candidates_most = 1;
+    commits_since_core_reset = 0;
+    limit_section = "start";
+    limit_valid_blocks = 0;
+    limit_several_lanes = 0;
+    limit_invalid_blocks = 0;
+    limit_invalid_unset = 0;
+    for (int i = 0; i < 8; i++) begin
+      limit_single_lane[i] = 0;
+      limit_near[i] = 0;
+      for (int kind = 0; kind < 4; kind++) limit_ends[kind][i] = 0;
+    end
     for (int i = 0; i < 4; i++) begin
       thru_driven[i] = 0;
       watch_words[i] = 0;
@@ -552,6 +625,15 @@ module oic_tb;
       if (applied == 0) corrections_low++;
       if (applied == 255) corrections_high++;
 
+      // a range end reached exactly or by saturation, as the latest word gives it
+      if (result.valid && (applied == 0 || applied == 255)) begin
+        longint unsaturated;
+        unsaturated = correction_unsaturated(coefs.latest(result.count[i]), branches, result.state[i]);
+        if (int'(saturate(unsaturated, 8)) + 128 == applied) begin
+          limit_ends[(applied == 255 ? 2 : 0) + ((unsaturated < -128 || unsaturated > 127) ? 1 : 0)][i]++;
+        end
+      end
+
       // a rewritten word is told apart from a mix of its halves only where both mixes differ from it
       if (result.count[i] == watch_count) begin
         int values[4];
@@ -592,6 +674,7 @@ module oic_tb;
       valid_low_to = NEVER;
       exit_first = NEVER;
       exit_last = NEVER;
+      commits_since_core_reset = 0;
       kept = candidates[0];
       kept.core_reset();
       kept.in_reset = 1;
@@ -646,6 +729,8 @@ module oic_tb;
       case (traffic_mode)
         TRAFFIC_RANDOM: count = random_range(count_low, count_high);
         TRAFFIC_PATTERN: count = pattern_count[i];
+        TRAFFIC_CHOICE: count = (pattern_count[i] >= 0) ? pattern_count[i]
+                                : choice_counts[random_range(0, choice_counts.size() - 1)];
         default: count = (i < change_lane) ? level_before : level_now;
       endcase
       codes[16 * i + 10 +: 6] = 6'(count);
@@ -824,11 +909,207 @@ module oic_tb;
     end
   endtask
 
+  // limit monitor: every candidate history takes the block sent two edges before, and a write
+  // raised to the monitor may be performed in any cycle of its window that is not in reset
+  task automatic limit_step(int cycle);
+    limit_block sent;
+    bit reset_now;
+    int count;
+    sent = limit_hits(dac_valid, dac_corr);
+    limit_sent[cycle % LIMIT_HISTORY] = sent;
+    limit_figures(cycle, sent);
+    if (cycle < 2) return;
+
+    if (limit_write_open && cycle > limit_write_last) limit_close_write();
+    reset_now = cycle > core_fall_edge && cycle <= core_rise_edge;
+    foreach (limit_candidates[k]) limit_candidates[k].step(cycle, limit_sent[(cycle - 2) % LIMIT_HISTORY], reset_now);
+
+    if (limit_write_open && !reset_now && cycle >= limit_write_first && cycle <= limit_write_last) begin
+      count = limit_candidates.size();
+      for (int k = 0; k < count; k++) begin
+        if (limit_candidates[k].write_pending) begin
+          limit_monitor copy;
+          copy = limit_candidates[k].clone();
+          copy.write_pending = 0;
+          copy.write_edge = cycle;
+          limit_candidates.push_back(copy);
+        end
+      end
+    end
+
+    // candidates that can no longer differ are merged while no access to the monitor is open
+    if (!limit_write_open && !limit_read_open && limit_candidates.size() > 1) begin
+      for (int k = limit_candidates.size() - 1; k >= 1; k--) begin
+        for (int j = 0; j < k; j++) begin
+          if (limit_candidates[j].same_as(limit_candidates[k])) begin
+            limit_candidates.delete(k);
+            break;
+          end
+        end
+      end
+    end
+    if (limit_candidates.size() > limit_candidates_most) limit_candidates_most = limit_candidates.size();
+    if (limit_candidates.size() > 2000) begin
+      fail("too many candidate histories of the limit monitor");
+      finish_run();
+    end
+  endtask
+
+  task automatic limit_figures(int cycle, limit_block sent);
+    int lanes;
+    if (cycle < judge_from) return;
+    lanes = $countones(sent.lanes);
+    if (lanes > 0) limit_valid_blocks++;
+    if (lanes == 1) begin
+      for (int i = 0; i < 8; i++) if (sent.lanes[i]) limit_single_lane[i]++;
+    end
+    if (lanes > 1) limit_several_lanes++;
+    for (int i = 0; i < 8; i++) begin
+      logic [7:0] code;
+      code = dac_corr[8 * i +: 8];
+      if (dac_valid === 1'b1 && (code === 8'h01 || code === 8'hfe)) limit_near[i]++;
+    end
+    if (dac_valid === 1'b0) begin
+      bit [7:0] ends;
+      ends = limit_hits(1'b1, dac_corr).lanes;
+      if (ends != 0) limit_invalid_blocks++;
+      if ((ends & ~limit_candidates[0].now.events) != 0) limit_invalid_unset++;
+    end
+  endtask
+
+  // the write was performed in its window, or for a request that a register reset dropped, perhaps never
+  task automatic limit_close_write();
+    for (int k = limit_candidates.size() - 1; k >= 0; k--) begin
+      if (limit_candidates[k].write_pending && limit_write_droppable) begin
+        limit_candidates[k].write_pending = 0;
+      end else if (limit_candidates[k].write_pending || limit_candidates[k].write_edge > limit_write_last) begin
+        limit_candidates.delete(k);
+      end
+    end
+    limit_write_open = 0;
+    if (limit_candidates.size() == 0) begin
+      fail($sformatf("%s: no cycle in which the core may have performed the limit monitor write", limit_section));
+      finish_run();
+    end
+  endtask
+
+  function automatic bit limit_address(int address);
+    return address == ADDRESS_LIMIT_EVENTS || address == ADDRESS_LIMIT_COUNT;
+  endfunction
+
+  function automatic string limit_name(int address);
+    return address == ADDRESS_LIMIT_EVENTS ? "LIMIT_EVENTS" : "LIMIT_COUNT";
+  endfunction
+
+  // register master hooks, called as reg_req rises, as reg_ack is seen and as a register reset cuts an access
+  task automatic limit_access_raised();
+    if (limit_write_open) limit_close_write();
+    if (!limit_address(access_addr)) return;
+    if (access_we) begin
+      foreach (limit_candidates[k]) begin
+        limit_candidates[k].write_pending = 1;
+        limit_candidates[k].write_edge = -1;
+        limit_candidates[k].write_address = access_addr;
+        limit_candidates[k].write_data = access_wdata;
+      end
+      limit_write_open = 1;
+      limit_write_droppable = 0;
+      limit_write_first = access_req_cycle + 2;
+      limit_write_last = NEVER;
+    end else begin
+      limit_read_open = 1;
+    end
+  endtask
+
+  // Two flops take the request into the core and two take the acknowledge back, so the core
+  // performs the access at least two edges after the request and two before the acknowledge.
+  task automatic limit_access_acknowledged();
+    bit meets;
+    if (!limit_address(access_addr)) return;
+    if (!access_we) begin
+      limit_read_open = 0;
+      limit_check_read(access_addr, access_rdata, access_req_cycle + 2, access_ack_cycle - 2);
+      return;
+    end
+
+    limit_write_last = access_ack_cycle - 2;
+    limit_writes++;
+    meets = limit_write_last >= limit_write_first;
+    for (int cycle = limit_write_first; cycle <= limit_write_last; cycle++) begin
+      limit_block previous;
+      previous = limit_sent[(cycle - 1) % LIMIT_HISTORY];
+      if (access_addr == ADDRESS_LIMIT_EVENTS && (previous.lanes & access_wdata[7:0]) == 0) meets = 0;
+      if (access_addr == ADDRESS_LIMIT_COUNT && previous.lanes == 0) meets = 0;
+    end
+    if (meets && access_addr == ADDRESS_LIMIT_EVENTS) limit_clears_meeting_sets++;
+    if (meets && access_addr == ADDRESS_LIMIT_COUNT) limit_loads_meeting_increments++;
+  endtask
+
+  task automatic limit_access_aborted();
+    if (!limit_address(access_addr) || access_acked) return;
+    if (access_we) begin
+      limit_write_last = core_cycle + 24;
+      limit_write_droppable = 1;
+    end else begin
+      limit_read_open = 0;
+    end
+  endtask
+
+  // a read is accepted if some candidate history holds its value in some cycle of its window
+  task automatic limit_check_read(int address, bit [31:0] data, int first, int last);
+    bit [31:0] values[$];
+    bit keep[$];
+    int kept;
+    string expected;
+    if (last < first || last - first >= LIMIT_HISTORY - 8) begin
+      fail($sformatf("%s: %s read between edges %0d and %0d cannot be judged", limit_section, limit_name(address), first, last));
+      return;
+    end
+
+    kept = 0;
+    foreach (limit_candidates[k]) begin
+      keep.push_back(limit_candidates[k].reads(address, data, first, last));
+      if (keep[k]) kept++;
+      for (int cycle = first; cycle <= last; cycle++) begin
+        limit_state state;
+        bit [31:0] value;
+        bit seen;
+        state = limit_candidates[k].history[cycle % LIMIT_HISTORY];
+        value = limit_value(state, address);
+        seen = state.in_reset;
+        foreach (values[v]) if (values[v] == value) seen = 1;
+        if (!seen) values.push_back(value);
+      end
+    end
+    limit_reads++;
+    if (values.size() == 1) limit_reads_exact++;
+    if (values.size() > limit_widest_read) limit_widest_read = values.size();
+    note($sformatf("%s read %h, %0d candidate values, %0d of %0d histories kept", limit_name(address), data,
+                   values.size(), kept, limit_candidates.size()));
+
+    if (kept == 0) begin
+      expected = "";
+      foreach (values[v]) expected = {expected, $sformatf(" %h", values[v])};
+      fail($sformatf("%s: %s read %h between edges %0d and %0d, expected one of%s", limit_section,
+                     limit_name(address), data, first, last, expected));
+      return;
+    end
+    for (int k = limit_candidates.size() - 1; k >= 0; k--) begin
+      if (!keep[k]) limit_candidates.delete(k);
+    end
+  endtask
+
+  // the model's value once the candidates agree
+  function automatic bit [31:0] limit_now(int address);
+    return limit_value(limit_candidates[0].now, address);
+  endfunction
+
   always @(negedge clk_core) begin
     int cycle;
     cycle = core_cycle;
     check_pass_through(cycle);
     check_dac(cycle);
+    limit_step(cycle);
     resolve_candidates(cycle);
     control_core_reset(cycle);
     set_copy_reads(cycle + 1);
@@ -861,6 +1142,7 @@ module oic_tb;
       // the core drops a COEF_LO read that it has not performed only once it sees the request fall
       if (coef_low_read_open()) master_reads_until = core_cycle + 24;
       if (access_state != 0) begin
+        limit_access_aborted();
         access_aborted = 1;
         access_state = 0;
         access_completed = access_raised;
@@ -891,6 +1173,7 @@ module oic_tb;
             access_state = 1;
             if (access_we && access_addr == ADDRESS_POLE_COMMIT) switch_open_request = 1;
             if (access_we && access_addr == ADDRESS_UPDATE_START) update_reads_until = NEVER;
+            limit_access_raised();
           end
         end
         1: begin
@@ -902,7 +1185,11 @@ module oic_tb;
             reg_req = 0;
             access_state = 2;
             access_wait = 0;
-            if (access_we && access_addr == ADDRESS_POLE_COMMIT) switch_last_edge = core_cycle + 2;
+            if (access_we && access_addr == ADDRESS_POLE_COMMIT) begin
+              switch_last_edge = core_cycle + 2;
+              commits_since_core_reset++;
+            end
+            limit_access_acknowledged();
           end else if (access_wait > access_timeout) begin
             fail($sformatf("register access to %h not acknowledged after %0d clk_reg cycles", access_addr, access_timeout));
             finish_run();
@@ -1402,6 +1689,7 @@ module oic_tb;
     if (rate < 8.0) fail($sformatf("throughput %g samples per cycle", rate));
     traffic(TRAFFIC_IDLE, 0, 0, 1, 0, 63);
     wait_cycles(40);
+    $display("limit blocks sent: %0d", limit_valid_blocks);
     $display("FIGURE cycles %0d", core_cycle);
   endtask
 
@@ -1457,6 +1745,7 @@ module oic_tb;
     $display("saturated block states %0d, full states %0d, corrections %0d low %0d high",
              candidates[0].saturated_block_states, candidates[0].saturated_full_states,
              corrections_low, corrections_high);
+    check_limit_registers();
     $display("FIGURE cycles %0d", core_cycle);
   endtask
 
@@ -1482,7 +1771,7 @@ module oic_tb;
     end
 
     // unmapped addresses read zero and ignore writes
-    unmapped = '{'h0003, 'h0007, 'h000a, 'h000f, 'h00ff, 'h010b, 'h010f, 'h01ff, 'h020b, 'h02ff, 'h0300,
+    unmapped = '{'h0007, 'h000f, 'h00ff, 'h010b, 'h010f, 'h01ff, 'h020b, 'h02ff, 'h0300,
                  'h0fff, 'h1080, 'h10ff, 'h1fff, 'h2400, 'h2fff, 'h3400, 'h4000, 'h8000, 'hffff};
     for (int b = branches; b < MAX_BRANCHES; b++) begin
       unmapped.push_back(ADDRESS_POLE_SHADOW + 16 * b);
@@ -1492,6 +1781,12 @@ module oic_tb;
       reg_write(unmapped[u], 32'hffff_ffff);
       expect_read(unmapped[u], 0, "unmapped address");
     end
+
+    // the limit monitor's registers, at two addresses that release 1.1 left unmapped
+    reg_write(ADDRESS_LIMIT_EVENTS, 32'hffff_ffff);
+    expect_read(ADDRESS_LIMIT_EVENTS, LIMIT_EVENTS_RESET, "LIMIT_EVENTS with no block sent");
+    reg_write(ADDRESS_LIMIT_COUNT, 32'hffff_ffff);
+    expect_read(ADDRESS_LIMIT_COUNT, 32'h0000_ffff, "LIMIT_COUNT loaded with ones");
 
     // read/write fields
     reg_write(ADDRESS_LMS_STEP, 32'hffff_ffff);
@@ -1606,6 +1901,7 @@ module oic_tb;
     $display("straddling word: %0d discriminating corrections", watch_discriminating);
     if (watch_discriminating < 50) fail("rewritten word never told its halves apart at the output");
     watch_count = -1;
+    check_limit_registers();
     $display("FIGURE cycles %0d", core_cycle);
   endtask
 
@@ -2008,6 +2304,7 @@ module oic_tb;
     wait_cycles(80);
     traffic(TRAFFIC_IDLE, 0, 0, 1, 0, 63);
     wait_cycles(40);
+    check_limit_registers();
     $display("FIGURE cycles %0d", core_cycle);
   endtask
 
@@ -2127,7 +2424,431 @@ module oic_tb;
     wait_cycles(80);
     traffic(TRAFFIC_IDLE, 0, 0, 1, 0, 63);
     wait_cycles(40);
+    check_limit_registers();
     $display("FIGURE cycles %0d", core_cycle);
+  endtask
+
+  // limit monitor stimulus
+  function bit [63:0] limit_word(int n);
+    bit [63:0] word;
+    int c0;
+    int gain;
+    word = random_word(1200, 16);
+    gain = 0;
+    case (n)
+      COUNT_HIGH_SATURATED: c0 = 2047;
+      COUNT_HIGH_EXACT: c0 = 2030;
+      COUNT_LOW_EXACT: c0 = -2048;
+      COUNT_LOW_SATURATED: begin
+        c0 = -2048;
+        gain = -2048;
+      end
+      COUNT_BELOW_HIGH: c0 = 2015;
+      COUNT_ABOVE_LOW: c0 = -2032;
+      default: return word;
+    endcase
+    word = with_field(word, 0, c0);
+    for (int b = 0; b < 4; b++) word = with_field(word, 12 * b + 12, gain);
+    return word;
+  endfunction
+
+  // blocks with these on-counts, then none until they have left the DAC output register
+  task automatic limit_burst(int counts[8], int blocks);
+    @(posedge clk_core);
+    pattern_count = counts;
+    traffic(TRAFFIC_PATTERN, 100, 0, 1, 0, 63);
+    wait_cycles(blocks);
+    traffic(TRAFFIC_IDLE, 0, 0, 1, 0, 63);
+    wait_cycles(32);
+  endtask
+
+  task automatic limit_choice(int valid_chance, int gap_chance, int longest_gap);
+    pattern_count = '{default: -1};
+    traffic(TRAFFIC_CHOICE, valid_chance, gap_chance, longest_gap, 0, 63);
+  endtask
+
+  task automatic read_limits();
+    bit [31:0] data;
+    reg_read(ADDRESS_LIMIT_EVENTS, data);
+    reg_read(ADDRESS_LIMIT_COUNT, data);
+  endtask
+
+  task automatic clear_limits(bit [7:0] lanes);
+    bit [31:0] data;
+    data = random64();
+    data[7:0] = lanes;
+    reg_write(ADDRESS_LIMIT_EVENTS, data);
+  endtask
+
+  task automatic expect_limits(bit [31:0] events, bit [31:0] count, string what);
+    if (limit_now(ADDRESS_LIMIT_EVENTS) !== events || limit_now(ADDRESS_LIMIT_COUNT) !== count) begin
+      fail($sformatf("stimulus %s: the model holds LIMIT_EVENTS %h and LIMIT_COUNT %h, meant %h and %h", what,
+                     limit_now(ADDRESS_LIMIT_EVENTS), limit_now(ADDRESS_LIMIT_COUNT), events, count));
+    end
+  endtask
+
+  // core reset while one access to the monitor crosses between the clocks
+  task automatic limit_core_reset_in_access(int offset, bit write);
+    bit [31:0] rdata;
+    bit aborted;
+    int serial;
+    serial = access_posted + 1;
+    fork
+      begin
+        if (write) begin
+          access(1, ADDRESS_LIMIT_COUNT, random64() | 32'h100, ACCESS_TIMEOUT, rdata, aborted);
+        end else begin
+          access(0, ADDRESS_LIMIT_EVENTS, 0, ACCESS_TIMEOUT, rdata, aborted);
+        end
+      end
+      begin
+        wait (access_raised == serial);
+        wait_until_cycle(access_req_cycle + offset);
+        core_reset();
+      end
+    join
+    if (aborted) fail("limit monitor access aborted by a core reset");
+    reg_read(ADDRESS_LIMIT_COUNT, rdata);
+  endtask
+
+  // register reset while a LIMIT_COUNT write crosses between the clocks
+  task automatic limit_reg_reset_in_write(int offset);
+    bit [31:0] rdata;
+    bit aborted;
+    int serial;
+    serial = access_posted + 1;
+    fork
+      access(1, ADDRESS_LIMIT_COUNT, random64(), ACCESS_TIMEOUT, rdata, aborted);
+      begin
+        wait (access_raised == serial);
+        repeat (offset) @(posedge clk_reg);
+        reg_reset_request = 1;
+        wait (rst_reg_n === 1'b0);
+        reg_read(ADDRESS_LIMIT_COUNT, rdata);
+      end
+    join
+  endtask
+
+  task automatic run_limits();
+    int ends[4];
+    int counts[8];
+    int mask;
+    int length;
+    bit [31:0] data;
+    begin_run();
+
+    // reset values; bit 31 tells a block with the monitor
+    limit_section = "reset values";
+    expect_read(ADDRESS_LIMIT_EVENTS, LIMIT_EVENTS_RESET, "LIMIT_EVENTS after reset");
+    expect_read(ADDRESS_LIMIT_COUNT, 0, "LIMIT_COUNT after reset");
+
+    // No commit after the reset, so the poles are zero and a word with no gains sets its lane's
+    // correction from its static term alone. Only COUNT_LOW_SATURATED needs a rising on-count.
+    for (int n = 0; n < 64; n++) write_coef(n, limit_word(n));
+
+    // each lane alone at each end, exactly and saturated
+    limit_section = "one lane at a time";
+    ends = '{COUNT_HIGH_SATURATED, COUNT_HIGH_EXACT, COUNT_LOW_EXACT, COUNT_LOW_SATURATED};
+    foreach (ends[e]) begin
+      for (int lane = 0; lane < 8; lane++) begin
+        clear_limits(8'hff);
+        reg_write(ADDRESS_LIMIT_COUNT, random64());
+        counts = '{default: COUNT_NEUTRAL};
+        counts[lane] = ends[e];
+        limit_burst(counts, random_range(1, 4));
+        read_limits();
+        if (limit_now(ADDRESS_LIMIT_EVENTS) !== (LIMIT_EVENTS_RESET | (32'h1 << lane))) begin
+          fail($sformatf("stimulus: lane %0d alone at on-count %0d left LIMIT_EVENTS %h in the model", lane, ends[e],
+                         limit_now(ADDRESS_LIMIT_EVENTS)));
+        end
+      end
+    end
+
+    // one step inside the range counts nothing
+    limit_section = "one step inside the range";
+    clear_limits(8'hff);
+    reg_write(ADDRESS_LIMIT_COUNT, 32'h0000_1234);
+    for (int turn = 0; turn < 6; turn++) begin
+      foreach (counts[i]) counts[i] = chance(50) ? COUNT_BELOW_HIGH : COUNT_ABOVE_LOW;
+      limit_burst(counts, random_range(2, 6));
+    end
+    read_limits();
+    expect_limits(LIMIT_EVENTS_RESET, 32'h1234, "one step inside the range");
+
+    // several lanes at once
+    limit_section = "several lanes at once";
+    for (int turn = 0; turn < 12; turn++) begin
+      clear_limits(8'hff);
+      mask = 0;
+      while ($countones(mask) < 2) mask = random_range(1, 255);
+      foreach (counts[i]) begin
+        if (mask[i]) counts[i] = ends[random_range(0, 2)];
+        else counts[i] = chance(50) ? COUNT_NEUTRAL : (chance(50) ? COUNT_BELOW_HIGH : COUNT_ABOVE_LOW);
+      end
+      limit_burst(counts, random_range(1, 5));
+      read_limits();
+      expect_limits(LIMIT_EVENTS_RESET | mask, limit_now(ADDRESS_LIMIT_COUNT), "several lanes at once");
+    end
+
+    // clears and loads under traffic, lane 0 at the high end in every block
+    limit_section = "clears and loads under traffic";
+    choice_counts = '{COUNT_NEUTRAL, 30, 12, COUNT_HIGH_EXACT, COUNT_LOW_SATURATED, COUNT_BELOW_HIGH, COUNT_ABOVE_LOW};
+    limit_choice(100, 0, 1);
+    pattern_count[0] = COUNT_HIGH_SATURATED;
+    wait_cycles(40);
+    for (int turn = 0; turn < 8; turn++) begin
+      clear_limits(8'(random64() | 1));
+      reg_read(ADDRESS_LIMIT_EVENTS, data);
+      reg_write(ADDRESS_LIMIT_COUNT, random64());
+      reg_read(ADDRESS_LIMIT_COUNT, data);
+    end
+
+    // sparse limits, and gaps whose blocks carry them
+    limit_section = "sparse limits with gaps";
+    choice_counts = '{COUNT_NEUTRAL, COUNT_NEUTRAL, COUNT_NEUTRAL, 30, 30, 12, 12, 50, 50, 5, 5, 33, 33,
+                      COUNT_HIGH_SATURATED, COUNT_LOW_EXACT, COUNT_BELOW_HIGH};
+    limit_choice(70, 5, 12);
+    wait_cycles(40);
+    for (int turn = 0; turn < 8; turn++) begin
+      if (turn % 2 == 0) clear_limits(8'(random64()));
+      else reg_write(ADDRESS_LIMIT_COUNT, random64());
+      read_limits();
+    end
+    traffic(TRAFFIC_IDLE, 0, 0, 1, 0, 63);
+    wait_cycles(32);
+    read_limits();
+
+    // a count loaded near the top saturates and never wraps
+    limit_section = "saturation";
+    counts = '{default: COUNT_HIGH_SATURATED};
+    reg_write(ADDRESS_LIMIT_COUNT, 32'h5a5a_fff0);
+    expect_read(ADDRESS_LIMIT_COUNT, 32'h0000_fff0, "LIMIT_COUNT loaded near the top");
+    limit_burst(counts, 40);
+    expect_read(ADDRESS_LIMIT_COUNT, 32'h0000_ffff, "LIMIT_COUNT after 40 limit blocks from fff0");
+    reg_write(ADDRESS_LIMIT_COUNT, 32'h0000_ffff);
+    limit_burst(counts, 3);
+    expect_read(ADDRESS_LIMIT_COUNT, 32'h0000_ffff, "LIMIT_COUNT loaded at the top");
+    reg_write(ADDRESS_LIMIT_COUNT, 32'hffff_fffd);
+    limit_burst(counts, 2);
+    expect_read(ADDRESS_LIMIT_COUNT, 32'h0000_ffff, "LIMIT_COUNT after 2 limit blocks from fffd");
+    reg_write(ADDRESS_LIMIT_COUNT, 32'h0000_fffd);
+    limit_burst(counts, 1);
+    expect_read(ADDRESS_LIMIT_COUNT, 32'h0000_fffe, "LIMIT_COUNT after 1 limit block from fffd");
+    choice_counts = '{COUNT_NEUTRAL, COUNT_HIGH_SATURATED, COUNT_LOW_EXACT};
+    limit_choice(90, 0, 1);
+    reg_write(ADDRESS_LIMIT_COUNT, 32'h0000_fffa);
+    reg_read(ADDRESS_LIMIT_COUNT, data);
+    wait_cycles(20);
+    reg_read(ADDRESS_LIMIT_COUNT, data);
+    traffic(TRAFFIC_IDLE, 0, 0, 1, 0, 63);
+    wait_cycles(32);
+    if (limit_candidates[0].saturated_blocks == 0) fail("stimulus: no limit block found LIMIT_COUNT saturated");
+
+    // writes to the read-only and reserved bits
+    limit_section = "read-only and reserved bits";
+    counts = '{COUNT_HIGH_SATURATED, COUNT_LOW_EXACT, COUNT_HIGH_EXACT, COUNT_LOW_SATURATED,
+               COUNT_HIGH_SATURATED, COUNT_LOW_EXACT, COUNT_HIGH_EXACT, COUNT_LOW_SATURATED};
+    limit_burst(counts, 3);
+    expect_read(ADDRESS_LIMIT_EVENTS, 32'h8000_00ff, "LIMIT_EVENTS with every lane at a limit");
+    reg_write(ADDRESS_LIMIT_EVENTS, 32'hffff_ff00);
+    expect_read(ADDRESS_LIMIT_EVENTS, 32'h8000_00ff, "LIMIT_EVENTS after writing bits 31:8");
+    reg_write(ADDRESS_LIMIT_EVENTS, 32'h7fff_ff55);
+    expect_read(ADDRESS_LIMIT_EVENTS, 32'h8000_00aa, "LIMIT_EVENTS after clearing the even lanes");
+    reg_write(ADDRESS_LIMIT_EVENTS, 32'h8000_00aa);
+    expect_read(ADDRESS_LIMIT_EVENTS, 32'h8000_0000, "LIMIT_EVENTS after clearing the odd lanes");
+    reg_write(ADDRESS_LIMIT_COUNT, 32'hffff_0000);
+    expect_read(ADDRESS_LIMIT_COUNT, 32'h0000_0000, "LIMIT_COUNT after writing bits 31:16");
+    reg_write(ADDRESS_LIMIT_COUNT, 32'h8001_a5c3);
+    expect_read(ADDRESS_LIMIT_COUNT, 32'h0000_a5c3, "LIMIT_COUNT loaded");
+    expect_read(ADDRESS_LIMIT_EVENTS, 32'h8000_0000, "LIMIT_EVENTS after loading LIMIT_COUNT");
+
+    // core reset alone in mid-traffic, LIMIT_EVENTS read in the first cycle after it
+    limit_section = "core reset";
+    choice_counts = '{COUNT_NEUTRAL, COUNT_NEUTRAL, 30, 12, COUNT_HIGH_SATURATED, COUNT_LOW_EXACT, COUNT_ABOVE_LOW};
+    limit_choice(90, 3, 6);
+    wait_cycles(100);
+    fork
+      core_reset();
+      begin
+        wait (rst_core_n === 1'b0);
+        expect_read(ADDRESS_LIMIT_EVENTS, LIMIT_EVENTS_RESET, "LIMIT_EVENTS in the first access after a core reset");
+      end
+    join
+    reg_read(ADDRESS_LIMIT_COUNT, data);
+
+    // Limit traffic with no commit since the reset: a monitor clocked behind the pole copy's clock
+    // gate would count nothing here.
+    limit_section = "limit traffic after a core reset with no commit";
+    wait_cycles(1000);
+    read_limits();
+    traffic(TRAFFIC_IDLE, 0, 0, 1, 0, 63);
+    wait_cycles(32);
+    read_limits();
+    if (commits_since_core_reset != 0) fail("a pole commit came between the core reset and the limit traffic");
+    if (limit_now(ADDRESS_LIMIT_COUNT) == 0 || limit_now(ADDRESS_LIMIT_EVENTS) == LIMIT_EVENTS_RESET) begin
+      fail("stimulus: no limit block after the core reset");
+    end
+
+    // core reset alone, with each register's first access a write or a read
+    limit_section = "core reset, first access";
+    limit_choice(90, 3, 6);
+    wait_cycles(60);
+    fork
+      core_reset();
+      begin
+        wait (rst_core_n === 1'b0);
+        reg_write(ADDRESS_LIMIT_COUNT, random64());
+      end
+    join
+    read_limits();
+    wait_cycles(60);
+    fork
+      core_reset();
+      begin
+        wait (rst_core_n === 1'b0);
+        expect_read(ADDRESS_LIMIT_COUNT, 0, "LIMIT_COUNT in the first access after a core reset");
+      end
+    join
+    wait_cycles(60);
+    fork
+      core_reset();
+      begin
+        wait (rst_core_n === 1'b0);
+        clear_limits(8'hff);
+      end
+    join
+    read_limits();
+
+    // register reset alone in mid-traffic leaves both registers
+    limit_section = "register reset";
+    wait_cycles(100);
+    fork
+      reg_reset();
+      begin
+        wait (rst_reg_n === 1'b0);
+        reg_read(ADDRESS_LIMIT_COUNT, data);
+      end
+    join
+    fork
+      reg_reset();
+      begin
+        wait (rst_reg_n === 1'b0);
+        clear_limits(8'(random64()));
+      end
+    join
+    read_limits();
+    fork
+      reg_reset();
+      begin
+        wait (rst_reg_n === 1'b0);
+        reg_read(ADDRESS_LIMIT_EVENTS, data);
+      end
+    join
+    fork
+      reg_reset();
+      begin
+        wait (rst_reg_n === 1'b0);
+        reg_write(ADDRESS_LIMIT_COUNT, random64());
+      end
+    join
+    read_limits();
+
+    // both resets together in mid-traffic
+    limit_section = "both resets";
+    wait_cycles(100);
+    fork
+      core_reset();
+      reg_reset();
+      begin
+        wait (rst_core_n === 1'b0);
+        expect_read(ADDRESS_LIMIT_EVENTS, LIMIT_EVENTS_RESET, "LIMIT_EVENTS[31] in the first access after both resets",
+                    LIMIT_EVENTS_RESET);
+      end
+    join
+    reg_read(ADDRESS_LIMIT_COUNT, data);
+    wait_cycles(100);
+    fork
+      core_reset();
+      reg_reset();
+      begin
+        wait (rst_core_n === 1'b0);
+        reg_write(ADDRESS_LIMIT_COUNT, random64());
+      end
+    join
+    read_limits();
+    wait_cycles(100);
+    fork
+      core_reset();
+      reg_reset();
+      begin
+        wait (rst_core_n === 1'b0);
+        reg_read(ADDRESS_LIMIT_COUNT, data);
+      end
+    join
+    wait_cycles(100);
+    fork
+      core_reset();
+      reg_reset();
+      begin
+        wait (rst_core_n === 1'b0);
+        clear_limits(8'(random64()));
+      end
+    join
+    read_limits();
+
+    // a core reset in every cycle of a monitor access
+    limit_section = "core reset in an access";
+    reg_read(ADDRESS_ID, data);
+    length = access_ack_cycle - access_req_cycle + 24;
+    for (int offset = 0; offset <= length; offset++) begin
+      limit_core_reset_in_access(offset, 1);
+      wait_cycles(40);
+      limit_core_reset_in_access(offset, 0);
+      wait_cycles(40);
+    end
+
+    // a register reset in every clk_reg cycle of a LIMIT_COUNT write
+    limit_section = "register reset in a write";
+    traffic(TRAFFIC_IDLE, 0, 0, 1, 0, 63);
+    length = (access_ack_cycle - access_req_cycle) * 2 / 9 + 6;
+    for (int offset = 0; offset <= length; offset++) limit_reg_reset_in_write(offset);
+
+    // after a core reset every block carries the held sample's correction, here at the high end
+    limit_section = "held sample at a limit";
+    write_coef(32, limit_word(COUNT_HIGH_SATURATED));
+    wait_cycles(40);
+    core_reset();
+    wait_cycles(120);
+    read_limits();
+    expect_limits(LIMIT_EVENTS_RESET, 0, "held sample at a limit");
+    counts = '{default: COUNT_NEUTRAL};
+    limit_burst(counts, 4);
+    wait_cycles(40);
+    read_limits();
+    write_coef(32, limit_word(COUNT_NEUTRAL));
+
+    // the stimulus reached every case
+    $display("limit blocks: %0d valid, %0d with several lanes, %0d invalid, %0d invalid in lanes held clear",
+             limit_valid_blocks, limit_several_lanes, limit_invalid_blocks, limit_invalid_unset);
+    $display("limit writes meeting the block before: %0d clears, %0d loads; %0d blocks found the count saturated",
+             limit_clears_meeting_sets, limit_loads_meeting_increments, limit_candidates[0].saturated_blocks);
+    for (int i = 0; i < 8; i++) begin
+      $display("lane %0d: 0x00 %0d exact %0d saturated, 0xff %0d exact %0d saturated, alone %0d, one step inside %0d",
+               i, limit_ends[0][i], limit_ends[1][i], limit_ends[2][i], limit_ends[3][i], limit_single_lane[i], limit_near[i]);
+      for (int kind = 0; kind < 4; kind++) begin
+        if (limit_ends[kind][i] == 0) fail($sformatf("stimulus: lane %0d never reached range end case %0d", i, kind));
+      end
+      if (limit_single_lane[i] == 0 || limit_near[i] == 0) fail($sformatf("stimulus: lane %0d never alone or one step inside", i));
+    end
+    if (limit_several_lanes == 0 || limit_invalid_unset == 0) fail("stimulus: no block with several lanes or no invalid limit block");
+    if (limit_clears_meeting_sets == 0 || limit_loads_meeting_increments == 0) fail("stimulus: no write met the block before it");
+    $display("FIGURE cycles %0d", core_cycle);
+  endtask
+
+  // both monitor registers against the model, at the end of a run
+  task automatic check_limit_registers();
+    limit_section = "end of run";
+    read_limits();
   endtask
 
   // run selection
@@ -2151,6 +2872,7 @@ module oic_tb;
       "switch": run_switch();
       "resets_core": run_resets_core();
       "resets_reg": run_resets_reg();
+      "limits": run_limits();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

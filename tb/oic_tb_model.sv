@@ -64,6 +64,16 @@ package oic_tb_model;
     return int'(saturate((accumulator + 131072) >>> 18, 8)) + 128;
   endfunction
 
+  // y before it is limited to 8 bits
+  function automatic longint correction_unsaturated(bit [63:0] word, int branches, int state[MAX_BRANCHES]);
+    longint accumulator;
+    accumulator = longint'(field(word, 0)) * 16384;
+    for (int b = 0; b < branches; b++) begin
+      accumulator += longint'(field(word, 12 * b + 12)) * state[b];
+    end
+    return (accumulator + 131072) >>> 18;
+  endfunction
+
   // correction before rounding, in 1/16 of a correction LSB
   function automatic int required_sixteenths(bit [63:0] word, int branches, int state[MAX_BRANCHES]);
     longint accumulator;
@@ -489,6 +499,138 @@ package oic_tb_model;
           state_history[b][0] = int'(block_state);
         end
       end
+    endfunction
+  endclass
+
+  // limit monitor
+  localparam int LIMIT_EVENTS_ADDRESS = 'h0003;
+  localparam int LIMIT_COUNT_ADDRESS = 'h000a;
+  localparam bit [31:0] LIMIT_EVENTS_RESET = 32'h8000_0000;
+  localparam int LIMIT_HISTORY = 512;
+
+  // lanes of one sent block at 0x00 or 0xFF, and lanes whose valid or correction is unknown
+  typedef struct packed {
+    bit [7:0] lanes;
+    bit [7:0] unknown;
+  } limit_block;
+
+  // both registers as a read finds them in one cycle
+  typedef struct packed {
+    bit in_reset;
+    bit count_unknown;
+    bit [15:0] count;
+    bit [7:0] events_unknown;
+    bit [7:0] events;
+  } limit_state;
+
+  function automatic limit_block limit_hits(logic valid, logic [63:0] corr);
+    limit_block block;
+    block = '0;
+    if (valid === 1'b0) return block;
+    for (int i = 0; i < 8; i++) begin
+      logic [7:0] code;
+      code = corr[8 * i +: 8];
+      if (valid !== 1'b1 || $isunknown(code)) begin
+        block.unknown[i] = 1;
+      end else if (code == 8'h00 || code == 8'hff) begin
+        block.lanes[i] = 1;
+      end
+    end
+    return block;
+  endfunction
+
+  function automatic bit [31:0] limit_value(limit_state state, int address);
+    if (address == LIMIT_EVENTS_ADDRESS) return LIMIT_EVENTS_RESET | 32'(state.events);
+    return 32'(state.count);
+  endfunction
+
+  function automatic bit [31:0] limit_known(limit_state state, int address);
+    if (address == LIMIT_EVENTS_ADDRESS) return ~32'(state.events_unknown);
+    return state.count_unknown ? 32'hffff_0000 : 32'hffff_ffff;
+  endfunction
+
+  // one candidate history of LIMIT_EVENTS and LIMIT_COUNT, cycle by cycle
+  class limit_monitor;
+    limit_state now;
+    limit_state history[LIMIT_HISTORY];
+    bit write_pending;
+    int write_edge;
+    int write_address;
+    bit [31:0] write_data;
+    int saturated_blocks;
+
+    function new();
+      now = '0;
+      now.in_reset = 1;
+      foreach (history[e]) history[e] = now;
+      write_pending = 0;
+      write_edge = -1;
+      write_address = 0;
+      write_data = 0;
+      saturated_blocks = 0;
+    endfunction
+
+    function limit_monitor clone();
+      limit_monitor copy;
+      copy = new;
+      copy.now = now;
+      copy.history = history;
+      copy.write_pending = write_pending;
+      copy.write_edge = write_edge;
+      copy.write_address = write_address;
+      copy.write_data = write_data;
+      copy.saturated_blocks = saturated_blocks;
+      return copy;
+    endfunction
+
+    // the cycle that begins at edge cycle: blocks sent two edges before reach the registers, and so
+    // does a write performed in the cycle before
+    function void step(int cycle, limit_block sent, bit reset_now);
+      limit_state next;
+      bit performed;
+      next = '0;
+      performed = write_edge == cycle - 1;
+      if (!now.in_reset) begin
+        next.events = now.events;
+        next.events_unknown = now.events_unknown;
+        if (performed && write_address == LIMIT_EVENTS_ADDRESS) begin
+          next.events &= ~write_data[7:0];
+          next.events_unknown &= ~write_data[7:0];
+        end
+        next.events |= sent.lanes;
+        next.events_unknown = (next.events_unknown | sent.unknown) & ~next.events;
+
+        next.count = now.count;
+        next.count_unknown = now.count_unknown;
+        if (performed && write_address == LIMIT_COUNT_ADDRESS) begin
+          next.count = write_data[15:0];
+          next.count_unknown = 0;
+        end else if (sent.lanes != 0) begin
+          if (now.count == 16'hffff) saturated_blocks++;
+          else next.count = now.count + 1;
+        end else if (sent.unknown != 0) begin
+          next.count_unknown = 1;
+        end
+      end
+      next.in_reset = reset_now;
+      now = next;
+      history[cycle % LIMIT_HISTORY] = now;
+    endfunction
+
+    // a read performed in one of the cycles from first to last
+    function bit reads(int address, bit [31:0] data, int first, int last);
+      for (int cycle = first; cycle <= last; cycle++) begin
+        limit_state state;
+        bit [31:0] known;
+        state = history[cycle % LIMIT_HISTORY];
+        known = limit_known(state, address);
+        if (!state.in_reset && ((data ^ limit_value(state, address)) & known) == 0) return 1;
+      end
+      return 0;
+    endfunction
+
+    function bit same_as(limit_monitor other);
+      return now == other.now && write_pending == other.write_pending;
     endfunction
   endclass
 
