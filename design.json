@@ -31,6 +31,7 @@
     "rtl/oic_register_bridge.sv",
     "rtl/oic_register_block.sv",
     "rtl/oic_egress.sv",
+    "rtl/oic_limit_monitor.sv",
     "rtl/oic_top.sv"
   ],
   "inc": [],
@@ -75,7 +76,8 @@
       "+test=update_held",
       "+test=switch",
       "+test=resets_core",
-      "+test=resets_reg"
+      "+test=resets_reg",
+      "+test=limits"
     ]
   },
   "spec": "doc/interface.rst",

@@ -312,3 +312,68 @@ class PortModel:
             smp_valid, split(smp_code, 16), obs_valid, split(obs_data, 12))
         self.pipeline.append((int(valid), join(codes, 16), join(corrections, 8)))
         return self.pipeline.popleft()
+
+
+# limit monitor
+
+LIMIT_EVENTS = 0x0003
+LIMIT_COUNT = 0x000A
+LIMIT_EVENTS_RESET = 0x80000000
+COUNT_MAX = 0xFFFF
+
+
+def limit_lanes(dac_valid, dac_corr):
+    """Lanes of a sent block whose correction is at 0x00 or 0xFF, as a mask; none when dac_valid is low."""
+    if not dac_valid:
+        return 0
+    return sum(1 << i for i, code in enumerate(split(dac_corr, 8)) if code in (0x00, 0xFF))
+
+
+class LimitMonitor:
+    """LIMIT_EVENTS and LIMIT_COUNT. One call of clock() is one clk_core cycle: the block that the
+    DAC output register loads at the edge that begins it, the access the core performs in it, and
+    whether the synchronized core reset is asserted in it."""
+
+    def __init__(self):
+        self.history = []
+        self.reset()
+
+    def reset(self):
+        self.events = 0
+        self.count = 0
+        self.hits = 0
+
+    def read(self, address):
+        if address == LIMIT_EVENTS:
+            return LIMIT_EVENTS_RESET | self.events
+        if address == LIMIT_COUNT:
+            return self.count
+        return 0
+
+    def clock(self, dac_valid=0, dac_corr=0, write=None, reset=False):
+        """Return (LIMIT_EVENTS, LIMIT_COUNT) as a read in this cycle finds them, then take the next edge."""
+        held = (self.read(LIMIT_EVENTS), self.read(LIMIT_COUNT))
+        self.history.append(held)
+        if reset:
+            self.reset()
+            return held
+
+        # the registers take the hit flags of the block sent one edge before this cycle
+        hits = self.hits
+        self.hits = limit_lanes(dac_valid, dac_corr)
+        address, data = write if write is not None else (None, 0)
+
+        # a set wins over a clear at the same edge, and a loaded count loses that edge's increment
+        if address == LIMIT_EVENTS:
+            self.events &= ~data & 0xFF
+        self.events |= hits
+        if address == LIMIT_COUNT:
+            self.count = data & COUNT_MAX
+        elif hits:
+            self.count = min(self.count + 1, COUNT_MAX)
+        return held
+
+    def accepts(self, address, value, first, last):
+        """A read performed in some cycle from first to last, whichever, may return value."""
+        index = 0 if address == LIMIT_EVENTS else 1
+        return any(held[index] == value for held in self.history[first:last + 1])

@@ -13,6 +13,10 @@ module oic_register_block
   output logic                                   access_done,
   output logic [31:0]                            access_rdata,
 
+  // limit monitor
+  output logic                                   register_write,
+  input  logic [31:0]                            monitor_rdata,
+
   // poles
   output logic [POLE_WIDTH*POWERS*BRANCHES-1:0]  pole_active,
   output logic [POLE_WIDTH*POWERS*BRANCHES-1:0]  pole_broadcast,
@@ -154,6 +158,7 @@ module oic_register_block
   logic perform;
   logic [2:0] event_set;
   logic [31:0] register_rdata;
+  logic [31:0] block_rdata;
   logic [31:0] pole_rdata;
   logic [3:0] pole_branch;
   logic [3:0] pole_power;
@@ -243,10 +248,14 @@ module oic_register_block
   assign memory_done = (target == TARGET_COEF_LOW) ? coef_read_done : capture_read_done;
   assign perform = (state == EXECUTE) & access_valid & access_write & ~hold;
 
+  // the limit monitor's addresses decode to no target, so hold is low there and register_write
+  // equals perform at those addresses
+  assign register_write = (state == EXECUTE) & access_valid & access_write;
+
   always_comb begin
     next_state = state;
     access_done = 1'b0;
-    access_rdata = register_rdata;
+    block_rdata = register_rdata;
     case (state)
       IDLE: begin
         if (access_valid) begin
@@ -276,7 +285,7 @@ module oic_register_block
       end
       MEMORY_WAIT: begin
         access_done = access_valid & memory_done;
-        access_rdata = (target == TARGET_COEF_LOW) ? coef_read_data[31:0] : capture_read_data;
+        block_rdata = (target == TARGET_COEF_LOW) ? coef_read_data[31:0] : capture_read_data;
         if (~access_valid | memory_done) begin
           next_state = IDLE;
         end
@@ -289,6 +298,9 @@ module oic_register_block
       next_state = IDLE;
     end
   end
+
+  // an OR is enough because each word is zero at the other's addresses
+  assign access_rdata = block_rdata | monitor_rdata;
 
   always_ff @(posedge clk_core) begin
     if (block_reset) begin

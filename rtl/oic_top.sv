@@ -591,6 +591,8 @@ module oic_top
   logic [31:0] access_wdata;
   logic        access_done;
   logic [31:0] access_rdata;
+  logic        register_write;
+  logic [31:0] monitor_rdata;
 
   oic_register_bridge u_register_bridge (
     .clk_reg      (clk_reg),
@@ -627,6 +629,8 @@ module oic_top
     .access_wdata             (access_wdata),
     .access_done              (access_done),
     .access_rdata             (access_rdata),
+    .register_write           (register_write),
+    .monitor_rdata            (monitor_rdata),
     .pole_active              (pole_active),
     .pole_broadcast           (pole_broadcast),
     .switch_request           (switch_request),
@@ -697,6 +701,18 @@ module oic_top
     .dac_valid   (dac_valid),
     .dac_code    (dac_code),
     .dac_corr    (dac_corr)
+  );
+
+  // limit monitor
+  oic_limit_monitor u_limit_monitor (
+    .clk_core       (clk_core),
+    .core_reset     (core_reset),
+    .dac_valid      (dac_valid),
+    .dac_corr       (dac_corr),
+    .register_write (register_write),
+    .access_addr    (access_addr),
+    .access_wdata   (access_wdata[15:0]),
+    .read_data      (monitor_rdata)
   );
 
 endmodule

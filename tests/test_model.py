@@ -4,9 +4,10 @@ from fractions import Fraction
 
 import pytest
 
-from model.oic_model import (LANES, LATENCY, RESET_CODE, ROWS, Corrector, LoopState, PortModel,
-                             advance, correction, join, lms_word, on_count, pack_word, pole_powers,
-                             replay_states, rnd12, rndk, sat8, sat12, sat16, split, unpack_word)
+from model.oic_model import (LANES, LATENCY, LIMIT_COUNT, LIMIT_EVENTS, LIMIT_EVENTS_RESET, RESET_CODE, ROWS,
+                             Corrector, LimitMonitor, LoopState, PortModel, advance, correction, join,
+                             limit_lanes, lms_word, on_count, pack_word, pole_powers, replay_states, rnd12,
+                             rndk, sat8, sat12, sat16, split, unpack_word)
 
 BRANCHES = (2, 3, 4)
 
@@ -462,3 +463,147 @@ def test_correct_words_are_not_driven_down():
         c0, true_c0 = unpack_word(word)[0], unpack_word(true_word)[0]
         assert abs(c0 - true_c0 / 2) <= 3 * 16
         assert abs(true_c0) < 200 or abs(c0 - true_c0) > 4 * 16
+
+
+# limit monitor
+
+def limit_bus(*codes):
+    return join(list(codes) + [0x80] * (LANES - len(codes)), 8)
+
+
+def test_limit_lanes_are_the_range_ends_of_valid_blocks():
+    assert limit_lanes(1, limit_bus(0x00, 0xFF, 0x01, 0xFE, 0x80, 0x7F, 0x00, 0xFF)) == 0b11000011
+    assert limit_lanes(0, limit_bus(0x00, 0xFF, 0x00, 0xFF, 0x00, 0xFF, 0x00, 0xFF)) == 0
+    for lane in range(LANES):
+        codes = [0x80] * LANES
+        codes[lane] = 0xFF if lane % 2 else 0x00
+        assert limit_lanes(1, join(codes, 8)) == 1 << lane
+
+
+def test_range_ends_are_reached_with_and_without_saturation():
+    zero = [0, 0, 0, 0]
+    unsaturated = [((c0 << 14) + (1 << 17)) >> 18 for c0 in (-2048, 2030, 2047, -2032, 2015)]
+    assert unsaturated == [-128, 127, 128, -127, 126]
+    assert [correction(pack_word(c0), zero) + 128 for c0 in (-2048, 2030, 2047, -2032, 2015)] == \
+        [0x00, 0xFF, 0xFF, 0x01, 0xFE]
+    assert correction(pack_word(-2048, [-2048] * 4), [64] * 4) + 128 == 0x00
+    assert ((-2048 << 14) - 2048 * 64 * 4 + (1 << 17)) >> 18 < -128
+
+
+def test_limit_read_reflects_blocks_sent_two_edges_before():
+    monitor = LimitMonitor()
+    reads = [monitor.clock(1, limit_bus(0x80, 0x80, 0xFF)) if edge == 2 else monitor.clock()
+             for edge in range(6)]
+    assert [events for events, _ in reads] == [LIMIT_EVENTS_RESET] * 4 + [LIMIT_EVENTS_RESET | 0b100] * 2
+    assert [count for _, count in reads] == [0, 0, 0, 0, 1, 1]
+
+
+@pytest.mark.parametrize("offset, kept", [(-2, False), (-1, True), (0, True)])
+def test_limit_clear_meets_set(offset, kept):
+    monitor = LimitMonitor()
+    for edge in range(16):
+        sent = (1, limit_bus(0xFF)) if edge == 10 + offset else (0, 0)
+        monitor.clock(*sent, write=(LIMIT_EVENTS, 0xFF) if edge == 10 else None)
+    assert monitor.read(LIMIT_EVENTS) == LIMIT_EVENTS_RESET | int(kept)
+
+
+@pytest.mark.parametrize("offset, count", [(-2, 100), (-1, 100), (0, 101)])
+def test_limit_count_write_meets_increment(offset, count):
+    monitor = LimitMonitor()
+    for edge in range(16):
+        sent = (1, limit_bus(0x00)) if edge == 10 + offset else (0, 0)
+        monitor.clock(*sent, write=(LIMIT_COUNT, 0xABCD0064) if edge == 10 else None)
+    assert monitor.read(LIMIT_COUNT) == count
+
+
+def test_limit_count_saturates_from_a_loaded_value():
+    monitor = LimitMonitor()
+    monitor.clock(write=(LIMIT_COUNT, 0x1234FFFC))
+    counts = [monitor.clock(1, limit_bus(0xFF, 0x00))[1] for _ in range(8)]
+    assert counts == [0xFFFC, 0xFFFC, 0xFFFD, 0xFFFE, 0xFFFF, 0xFFFF, 0xFFFF, 0xFFFF]
+    monitor.clock(1, limit_bus(0xFF), write=(LIMIT_COUNT, 0xFFFF))
+    assert [monitor.clock(1, limit_bus(0xFF))[1] for _ in range(4)] == [0xFFFF] * 4
+    monitor.clock(1, limit_bus(0x00), write=(LIMIT_COUNT, 0))
+    assert [monitor.clock()[1] for _ in range(3)] == [0, 1, 1]
+
+
+def test_limit_writes_ignore_read_only_and_reserved_bits():
+    monitor = LimitMonitor()
+    monitor.clock(1, join([0xFF, 0x00] * 4, 8))
+    monitor.clock()
+    assert monitor.clock() == (LIMIT_EVENTS_RESET | 0xFF, 1)
+    monitor.clock(write=(LIMIT_EVENTS, 0xFFFFFF00))
+    assert monitor.clock()[0] == LIMIT_EVENTS_RESET | 0xFF
+    monitor.clock(write=(LIMIT_EVENTS, 0x000000AA))
+    assert monitor.clock()[0] == LIMIT_EVENTS_RESET | 0x55
+    monitor.clock(write=(LIMIT_COUNT, 0xFFFF0007))
+    assert monitor.clock()[1] == 7
+    assert monitor.read(0x0002) == 0
+
+
+def test_limit_core_reset_clears_blocks_in_flight():
+    monitor = LimitMonitor()
+    monitor.clock(1, limit_bus(0xFF))
+    monitor.clock(1, limit_bus(0x80, 0x00))
+    assert monitor.clock(reset=True) == (LIMIT_EVENTS_RESET | 1, 1)
+    for _ in range(8):
+        assert monitor.clock(0, limit_bus(*[0xFF] * LANES), reset=True) == (LIMIT_EVENTS_RESET, 0)
+
+    # after the reset invalid blocks at the range ends leave both registers at their reset values
+    for _ in range(30):
+        assert monitor.clock(0, limit_bus(*[0xFF] * LANES)) == (LIMIT_EVENTS_RESET, 0)
+    for _ in range(3):
+        monitor.clock(1, limit_bus(0x80, 0x80, 0x80, 0x00))
+    monitor.clock()
+    assert monitor.clock() == (LIMIT_EVENTS_RESET | 0b1000, 3)
+
+
+@pytest.mark.parametrize("branches", BRANCHES)
+def test_limit_monitor_on_port_model_outputs(branches):
+    rng = random.Random(50 + branches)
+    port = PortModel(branches)
+    words = [pack_word(rng.randrange(-1200, 1200), [rng.randrange(-16, 16) for _ in range(4)]) for _ in range(64)]
+    words[40] = pack_word(2047)
+    words[41] = pack_word(2030)
+    words[42] = pack_word(-2048)
+    words[43] = pack_word(-2048, [-2048] * 4)
+    words[44] = pack_word(2015)
+    words[45] = pack_word(-2032)
+    port.core.words = words
+
+    monitor = LimitMonitor()
+    sent = []
+    for t in range(600):
+        valid = t > 5 and rng.random() > 0.3
+        codes = [rng.choice([20, 20, 40, 41, 42, 43, 44, 45]) << 10 | rng.randrange(1024) for _ in range(LANES)]
+        dac_valid, dac_code, dac_corr = port.clock(valid, join(codes, 16))
+        dac_valid, dac_corr = (0, 0) if dac_code is None else (dac_valid, dac_corr)
+        monitor.clock(dac_valid, dac_corr)
+        sent.append((dac_valid, split(dac_corr, 8)))
+    monitor.clock()
+    monitor.clock()
+
+    hits = [lane for valid, corr in sent if valid for lane, code in enumerate(corr) if code in (0x00, 0xFF)]
+    blocks = sum(1 for valid, corr in sent if valid and {0x00, 0xFF} & set(corr))
+    assert monitor.read(LIMIT_COUNT) == blocks
+    assert monitor.read(LIMIT_EVENTS) == LIMIT_EVENTS_RESET | sum(1 << lane for lane in set(hits))
+    assert set(hits) == set(range(LANES))
+    assert any(not valid and {0x00, 0xFF} & set(corr) for valid, corr in sent)
+    assert any(valid and {0x01, 0xFE} & set(corr) for valid, corr in sent)
+
+
+def test_limit_read_window_rejects_a_wrong_value():
+    monitor = LimitMonitor()
+    for edge in range(12):
+        monitor.clock(1, limit_bus(0xFF) if edge % 3 == 0 else limit_bus(0x80, 0x00))
+    first, last = 4, 8
+    counts = {count for _, count in monitor.history[first:last + 1]}
+    assert len(counts) > 1
+    assert all(monitor.accepts(LIMIT_COUNT, count, first, last) for count in counts)
+    assert not monitor.accepts(LIMIT_COUNT, max(counts) + 1, first, last)
+    assert not monitor.accepts(LIMIT_COUNT, min(counts) - 1, first, last)
+
+    # a release 1.1 block reads zero at both addresses
+    assert monitor.accepts(LIMIT_EVENTS, LIMIT_EVENTS_RESET | 0b11, first, last)
+    assert not monitor.accepts(LIMIT_EVENTS, 0b11, first, last)
+    assert not monitor.accepts(LIMIT_EVENTS, LIMIT_EVENTS_RESET | 0b10, first, last)
