@@ -55,12 +55,14 @@ module oic_chain_stage
       .ADDEND_SHIFT (18),
       .SUM_WIDTH    (28)
     ) u_multiply (
-      .one      (one),
-      .two      (two),
-      .negative (negative),
-      .operand  (chain_in_ps[STATE_WIDTH*branch +: STATE_WIDTH]),
-      .addend   (change),
-      .result   (partial_sum)
+      .one        (one),
+      .two        (two),
+      .negative   (negative),
+      .operand    (chain_in_ps[STATE_WIDTH*branch +: STATE_WIDTH]),
+      .addend     (change),
+      .result     (partial_sum),
+      .tree_sum   (),
+      .tree_carry ()
     );
 
     // partial-sum register at the east pins

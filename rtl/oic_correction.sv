@@ -32,11 +32,14 @@ module oic_correction
 
   logic [COEF_FIELD_WIDTH*FIELDS-1:0] coefficient;
   logic [ROWS-1:0][SUM_WIDTH-1:0] rows;
+  localparam int LOWER_ROWS = DIGITS * (BRANCHES / 2);
+  localparam int UPPER_ROWS = ROWS - LOWER_ROWS;
+  logic [1:0][SUM_WIDTH-1:0] half_sum;
+  logic [1:0][SUM_WIDTH-1:0] half_carry;
+  logic [3:0][SUM_WIDTH-1:0] registered_rows;
   logic [SUM_WIDTH-1:0] sum;
   logic [SUM_WIDTH-1:0] carry;
-  logic [SUM_WIDTH-1:3] registered_sum;
-  logic [SUM_WIDTH-1:3] registered_carry;
-  logic [SUM_WIDTH-1:3] total;
+  logic [SUM_WIDTH-1:0] total;
   logic [ROUNDED_WIDTH-1:0] rounded;
   logic [7:0] saturated;
 
@@ -85,24 +88,42 @@ module oic_correction
   assign rows[ROWS-2] = SUM_WIDTH'({~coefficient[11], coefficient[10:0]}) << 14;
   assign rows[ROWS-1] = CONSTANT;
 
+  // Two trees at edge 21, the lower branches' rows in one and the upper branches' rows, the
+  // static term and the constant in the other. Their sums and carries are added up at edge 22,
+  // which had time to spare.
   oic_carry_save_tree #(
-    .ROWS  (ROWS),
+    .ROWS  (LOWER_ROWS),
+    .WIDTH (SUM_WIDTH)
+  ) u_lower_tree (
+    .rows  (rows[LOWER_ROWS-1:0]),
+    .sum   (half_sum[0]),
+    .carry (half_carry[0])
+  );
+
+  oic_carry_save_tree #(
+    .ROWS  (UPPER_ROWS),
+    .WIDTH (SUM_WIDTH)
+  ) u_upper_tree (
+    .rows  (rows[ROWS-1:LOWER_ROWS]),
+    .sum   (half_sum[1]),
+    .carry (half_carry[1])
+  );
+
+  always_ff @(posedge clk_core) begin
+    registered_rows <= {half_carry[1], half_sum[1], half_carry[0], half_sum[0]};
+  end
+
+  // (acc + 2^17) >>> 18 at edge 22
+  oic_carry_save_tree #(
+    .ROWS  (4),
     .WIDTH (SUM_WIDTH)
   ) u_tree (
-    .rows  (rows),
+    .rows  (registered_rows),
     .sum   (sum),
     .carry (carry)
   );
 
-  // The tree leaves carry bits 0 to 2 clear, so the three lowest sum bits
-  // never carry into the rounded result and are not kept.
-  always_ff @(posedge clk_core) begin
-    registered_sum <= sum[SUM_WIDTH-1:3];
-    registered_carry <= carry[SUM_WIDTH-1:3];
-  end
-
-  // (acc + 2^17) >>> 18 at edge 22
-  assign total = registered_sum + registered_carry;
+  assign total = sum + carry;
 
   always_ff @(posedge clk_core) begin
     rounded <= total[SUM_WIDTH-1:18];

@@ -29,8 +29,13 @@ module oic_full_state
     logic [5:0] two;
     logic [5:0] negative;
     logic [15:0] branch_state;
+    logic [29:0] tree_sum;
+    logic [29:0] tree_carry;
+    logic [12:0] low_total;
+    logic [17:0] high_sum;
+    logic [17:0] high_carry;
+    logic low_carry;
     logic [17:0] state_sum;
-    logic [17:0] registered_sum;
 
     oic_pole_digits u_digits (
       .pole     (lane_pole_power[POLE_WIDTH*branch +: POLE_WIDTH]),
@@ -62,24 +67,33 @@ module oic_full_state
       .ADDEND_SHIFT (12),
       .SUM_WIDTH    (30)
     ) u_multiply (
-      .one      (one),
-      .two      (two),
-      .negative (negative),
-      .operand  (branch_state),
-      .addend   (partial_sum[STATE_WIDTH*branch +: STATE_WIDTH]),
-      .result   (state_sum)
+      .one        (one),
+      .two        (two),
+      .negative   (negative),
+      .operand    (branch_state),
+      .addend     (partial_sum[STATE_WIDTH*branch +: STATE_WIDTH]),
+      .result     (),
+      .tree_sum   (tree_sum),
+      .tree_carry (tree_carry)
     );
 
-    // sum at edge 19, saturated state at edge 20
-    always_ff @(posedge clk_core) begin
-      registered_sum <= state_sum;
-    end
+    // The tree's sum and carry load at edge 19 with the carry out of their low twelve bits, and
+    // the upper bits are added at edge 20 ahead of the saturation.
+    assign low_total = {1'b0, tree_sum[11:0]} + {1'b0, tree_carry[11:0]};
 
     always_ff @(posedge clk_core) begin
-      if (registered_sum[17:15] == 3'b000 || registered_sum[17:15] == 3'b111) begin
-        full_state[STATE_WIDTH*branch +: STATE_WIDTH] <= registered_sum[15:0];
+      high_sum <= tree_sum[29:12];
+      high_carry <= tree_carry[29:12];
+      low_carry <= low_total[12];
+    end
+
+    assign state_sum = high_sum + high_carry + 18'(low_carry);
+
+    always_ff @(posedge clk_core) begin
+      if (state_sum[17:15] == 3'b000 || state_sum[17:15] == 3'b111) begin
+        full_state[STATE_WIDTH*branch +: STATE_WIDTH] <= state_sum[15:0];
       end else begin
-        full_state[STATE_WIDTH*branch +: STATE_WIDTH] <= {registered_sum[17], {15{~registered_sum[17]}}};
+        full_state[STATE_WIDTH*branch +: STATE_WIDTH] <= {state_sum[17], {15{~state_sum[17]}}};
       end
     end
   end

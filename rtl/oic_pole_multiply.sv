@@ -8,7 +8,9 @@ module oic_pole_multiply #(
   input  logic [5:0] negative,
   input  logic [15:0] operand,
   input  logic [ADDEND_WIDTH-1:0] addend,
-  output logic [SUM_WIDTH-13:0] result
+  output logic [SUM_WIDTH-13:0] result,
+  output logic [SUM_WIDTH-1:0] tree_sum,
+  output logic [SUM_WIDTH-1:0] tree_carry
 );
 
   localparam int ROWS = 9;
@@ -72,5 +74,7 @@ module oic_pole_multiply #(
 
   assign total = sum + carry;
   assign result = total[SUM_WIDTH-1:12];
+  assign tree_sum = sum;
+  assign tree_carry = carry;
 
 endmodule
