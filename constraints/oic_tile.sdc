@@ -8,7 +8,7 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
 }
 
 # clock
-set core_period 888.9
+set core_period 800.0
 if {$mode eq "shift"} {
     set core_period 10000.0
 }
@@ -43,7 +43,7 @@ set_timing_derate -late -net_delay 1.05
 # port buffer; the rest of the cycle belongs to the receiver. Inputs launched in the spine arrive
 # after a register and up to 95 um of spine wire with repeaters.
 set outside [at_mean_arrival clk_core]
-set register_to_pin 150
+set register_to_pin 165
 set spine_wire 100
 
 # lane inputs from the spine
@@ -64,9 +64,13 @@ set_input_delay {*}$outside -min 0 $coef_data
 # over a channel of at most 10 um. Lane 4 takes it from the hop register in the spine, up to
 # 10 um away and behind a port buffer of the top; that is the worse feed, and every tile is closed
 # with it.
+# The hop is one path from the feeding register to this tile's partial-sum register, which flat
+# timing of the top checks with the setup uncertainty once. The feeding side's output budget
+# already holds the uncertainty, so the input budget gives it back.
 set hop_feed 30
+set hop_uncertainty 25
 set chain_in [get_ports chain_in_ps*]
-set_input_delay {*}$outside -max [expr {$register_to_pin + $hop_feed}] $chain_in
+set_input_delay {*}$outside -max [expr {$register_to_pin + $hop_feed - $hop_uncertainty}] $chain_in
 set_input_delay {*}$outside -min 0 $chain_in
 
 # outputs to the spine and to the neighbour

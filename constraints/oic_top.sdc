@@ -8,7 +8,7 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
 }
 
 # clocks
-set core_period 888.9
+set core_period 800.0
 set register_period 4000.0
 if {$mode eq "shift"} {
     set core_period 10000.0

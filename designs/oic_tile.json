@@ -20,8 +20,8 @@
   "clocks": [
     {
       "port": "clk_core",
-      "period_ns": 0.8889,
-      "target_ns": 0.8889
+      "period_ns": 0.8,
+      "target_ns": 0.8
     }
   ],
   "reset": {

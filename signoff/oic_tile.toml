@@ -33,7 +33,7 @@ name = "fakeram_256x128"
 model = ["tb/macros/fakeram_256x128.sv"]
 
 # port budgets of the tile, from the constraints' derivation: every output is a register at its
-# pin that keeps 150 ps, and inputs launched in the spine arrive after a register and the spine
+# pin that keeps 165 ps, and inputs launched in the spine arrive after a register and the spine
 # wire, the coefficient word after the lane copy's read access, the chain after the worse feed
 [[timing.port]]
 name = "*"
@@ -42,7 +42,7 @@ load_ff = 5
 
 [[timing.port]]
 name = ["lane_reset", "lane_skew*", "lane_valid", "lane_code*", "lane_nprev*", "lane_switch", "lane_pole*", "lane_state*"]
-input_ns = [0.0, 0.25]
+input_ns = [0.0, 0.265]
 
 [[timing.port]]
 name = ["lane_coef_data*"]
@@ -50,27 +50,27 @@ input_ns = [0.0, 0.36]
 
 [[timing.port]]
 name = ["chain_in_ps*"]
-input_ns = [0.0, 0.18]
+input_ns = [0.0, 0.17]
 
 [[timing.port]]
 name = ["lane_coef_read", "lane_coef_addr*", "lane_out_valid", "lane_out_code*", "lane_out_corr*", "chain_out_ps*"]
 modes = ["func"]
-output_ns = [0.0, 0.7389]
+output_ns = [0.0, 0.635]
 
 [[timing.port]]
 name = ["lane_coef_read", "lane_coef_addr*", "lane_out_valid", "lane_out_code*", "lane_out_corr*", "chain_out_ps*"]
 modes = ["shift"]
-output_ns = [0.0, 9.85]
+output_ns = [0.0, 9.835]
 
 [[timing.port]]
 name = ["scan_in*"]
 modes = ["func"]
-input_ns = [0.0, 0.2667]
+input_ns = [0.0, 0.24]
 
 [[timing.port]]
 name = ["scan_out*"]
 modes = ["func"]
-output_ns = [0.0, 0.2667]
+output_ns = [0.0, 0.24]
 
 [[timing.port]]
 name = ["scan_in*", "scan_en"]

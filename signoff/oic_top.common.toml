@@ -88,12 +88,12 @@ load_ff = 10
 [[timing.port]]
 name = ["scan_in*"]
 modes = ["func"]
-input_ns = [0.0, 0.2667]
+input_ns = [0.0, 0.24]
 
 [[timing.port]]
 name = ["scan_out*"]
 modes = ["func"]
-output_ns = [0.0, 0.2667]
+output_ns = [0.0, 0.24]
 
 [[timing.port]]
 name = ["scan_in*", "scan_en"]
