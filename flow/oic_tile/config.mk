@@ -47,10 +47,11 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS_DIR)/clock_tree_repair.tcl
 export LEVEL_SDC = $(SDC_FILE)
 
-# Hold is repaired with a margin: flat timing of the top reads hold inside a tile a few
-# picoseconds worse than the tile alone.
+# Hold is repaired with a margin: the largest loss of hold slack at FF that release 1.1's tile
+# showed from the repair's last estimate, at global route, to sign-off (9.6 ps), and from the tile
+# alone to flat timing (0.05 ps), rounded up.
 export SETUP_SLACK_MARGIN = 10
-export HOLD_SLACK_MARGIN = 15
+export HOLD_SLACK_MARGIN = 10
 
 # finishing; the typical corner serves the tile's typical timing view
 export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES)
