@@ -36,9 +36,6 @@ $(call stamp,macros,views):
 
 synth: $(addprefix synth-,$(SYNTH_LEVELS))
 
-synth-oic_tile: $(call stamp,oic_tile,synth)
-synth-oic_top: $(call stamp,oic_top,synth)
-
 # The netlist, the SDC that layout reads beside it, the stages that guide equivalence, reports and
 # the log. Layout reads the SDC without a mode, which gives functional clocks with scan_en free.
 SYNTH_TOOL_VERSION := $(shell gatesyn --version 2>&1 | head -1)
@@ -63,6 +60,10 @@ $$(call stamp,$(1),synth): | $$(call stamp,macros,views)
 	$$(stage_done)
 endef
 $(foreach level,$(SYNTH_LEVELS),$(eval $(call synth_level,$(level))))
+
+# the stamps' keys exist only once the rules above are made
+synth-oic_tile: $(call stamp,oic_tile,synth)
+synth-oic_top: $(call stamp,oic_top,synth)
 
 # sizing runs at other branch counts, from a private copy of the package
 SYNTH_BRANCH_COUNTS = 2 3 4
