@@ -215,7 +215,9 @@ ECO in operation, at limits and mode changes, and against its budgets. It
 found no failing case in the setup budget of the new paths (about 0.6 ns
 against 863.9 ps), the chain lengths, the power target, the choice of 0x00
 and 0xFF as the ends of the range, or the kept and excepted cells of the
-frozen check. The release 1.2 testbench adds ``test=limits``.
+frozen check. The release 1.2 testbench adds ``test=limits``. The findings
+stand as the history of release 1.2, and the ECO and its tests stay with
+release 1.2.1, while release 2.0 has the monitor in its RTL.
 
 .. list-table::
    :header-rows: 1
@@ -271,19 +273,99 @@ frozen check. The release 1.2 testbench adds ``test=limits``.
      - The bench's read of ``LIMIT_EVENTS`` after reset, and the proof of
        the monitor's read word (Proofs of the limit monitor's rules).
 
+
+Release 2.0
+===========
+
+The 10 GS/s grade of release 2.0 implements the block again at 800 ps and
+changes the architecture, so it had the same review. One independent pass
+read the specification, the plan with the grade, the locked limits at 800 ps,
+the record *Speed grade at 1.25 GHz*, and the released interface document and
+constraints. It worked cases through the grade in operation, at limits and
+mode changes, and against its budgets, and found no disagreement between the
+locked limits and the plan at 800 ps in the clocks, uncertainties, port
+delays, layers, drop split and scaled SRAM power. The cell ceilings of the
+limits stay twice the specification's estimates, although a tile of about
+10,000 synthesized cells lies far below its ceiling of 44,000, and cell counts
+are reported against the plan's size.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 33 30 24
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - G1
+     - serious
+     - With the limit monitor in the top's RTL and its rule proofs left on
+       the patched copy of release 1.2.1, a monitor in which a same-cycle
+       ``LIMIT_EVENTS`` clear wins over a hit, or in which a hit counts one
+       edge late, passes the testbench, which cannot tell a one-edge shift
+       at the ports.
+     - The rule proofs run on the top's RTL in CI. Only the ECO script, its
+       equivalence chain and its refusal tests stay with release 1.2.1.
+     - The monitor's rule proofs on the top's RTL in CI
+       (``tests/test_limit_monitor_proofs.py``), each seen to fail with its
+       rule reversed (Proofs of the limit monitor's rules).
+   * - G2
+     - serious
+     - The plan quoted +0.2 to +5.4 ps at global route for the tile at
+       800 ps, from runs that started it at 62%. The one run at 60% read
+       -0.3 ps with every cell of the chain stage's worst path already SLVT,
+       and the plan ruled out the hop split with no fallback.
+     - The plan gives the figure at 60% and the gain expected from global
+       route to sign-off, routes and extracts the tile at 60% in the first
+       full pass, and names the hop split with one more cycle of latency as
+       the fallback, reviewed as a change of the interface.
+     - Routed and extracted tile timing at 800 ps with three placer seeds,
+       chain stage by path group (record *Release 2.0 first full pass*).
+   * - G3
+     - serious
+     - A 9 GS/s chip floorplanned for a block of 395.7 x 177.1 um gets a
+       release 2.0 block of about 397.4 x 179.0 um with moved pins if release
+       2.0 replaces release 1.2.1 for both chips.
+     - Release 2.0 is the 10 GS/s grade. Release 1.2.1 stays the 9 GS/s
+       chip's hand-off, buildable from commit ``9e52c06``, until that chip
+       takes the new outline.
+     - The README's release table and Escalante-OIC integration, Releases.
+   * - G4
+     - minor
+     - A chain input budget that gave back the hop's uncertainty without
+       the feed would give every tile time that hop register 2 cannot give
+       lane 4.
+     - The budget is 165 + 30 - 25 = 170 ps, the worse feed, lane 4's from
+       hop register 2, with the uncertainty counted once, and every tile is
+       closed with it.
+     - Flat setup of the hop into lane 4, in the project's flat timing
+       check.
+   * - G5
+     - minor
+     - The top's sign-off counts its input hold budgets from the mean clock
+       arrival at its own registers, and flat timing from that at every
+       register of the block. The speed-grade study read -1.8 and -0.5 ps of
+       flat hold at SS on inputs of the top.
+     - Hold at the top's inputs must pass in both sign-off and flat timing.
+     - Flat hold at SS and FF on every input of the top, and the top's
+       sign-off hold.
+
+
 Proofs of the limit monitor's rules
 -----------------------------------
 
 ``test=limits`` drives a clear against a set and a count write against an
 increment, but a monitor with either rule reversed and its access edge one
 cycle off gives the same traces at the ports. These rules and the monitor's
-other register rules (Escalante-OIC interface, Timing of writes and Requests
-that meet) are therefore proved on the patched RTL with SymbiYosys by
-``tests/eco/test_limit_monitor_proofs.py``, which CI runs once the ECO copy is
-made. Every rule but the last is proved by k-induction from any start state,
-so its proof is not bounded by a trace length, and the last is a check of the
-top's reset fan-in. Each one fails, with a counterexample for the proofs, on a
-copy of the RTL in which its rule is reversed.
+other register rules (Escalante-OIC interface, Register map, Timing of writes
+and Requests that meet) are therefore proved on the top's RTL with SymbiYosys
+by ``tests/test_limit_monitor_proofs.py`` in CI. Release 1.2.1 proves the same
+rules on its patched copy of the RTL. Every rule but the last is proved by
+k-induction from any start state, so its proof is not bounded by a trace
+length, and the last is a check of the top's reset fan-in. Each one fails,
+with a counterexample for the proofs, on a copy of the RTL in which its rule
+is reversed.
 
 .. list-table::
    :header-rows: 1

@@ -3,35 +3,75 @@ Escalante-OIC integration
 =========================
 
 ``oic_top`` is the output-impedance corrector of one DAC channel, hardened on
-ASAP7 as a block of 395.712 x 177.12 um with one supply pair, VDD and VSS. The
-direct-RF chip holds one instance for each of its four channels. Inside the
-block, eight copies of the lane tile ``oic_tile`` (90.288 x 35.1 um) stand in
-two rows of four around a spine that holds the eleven SRAMs and the shared
-logic. The chip places and routes the top alone, and the tile's views serve
-the top's hierarchy in the chip's timing, GDS merge and LVS. The ports, the
-register map and the outcome wherever requests meet are specified in
-Escalante-OIC interface, and the function in Escalante-OIC plan.
+ASAP7 as a block with one supply pair, VDD and VSS. The direct-RF chip holds
+one instance for each of its four channels. Inside the block, eight copies of
+the lane tile ``oic_tile`` stand in two rows of four around a spine that
+holds the eleven SRAMs and the shared logic. The chip places and routes the
+top alone, and the tile's views serve the top's hierarchy in the chip's
+timing, GDS merge and LVS. The ports, the register map and the outcome
+wherever requests meet are specified in Escalante-OIC interface, and the
+function in Escalante-OIC plan.
 
-Figures in this document are those of release 1.2 (commit ``0e86330``,
-run 53 of the run table), one ``make signoff`` from a clean checkout under
-the sign-off command's release bars, which built both levels of release 1.1,
-added the limit monitor to the top as a functional ECO, signed off the tile,
-the frozen top and the ECO's top, and ran the project's own checks on the
-ECO's layout. Release 1.2 replaces release 1.1 (commit ``8970444``) in place,
-with the same pins, pin order, footprint and tile. Its top adds two registers
-in the ``clk_core`` domain, ``LIMIT_EVENTS`` (0x0003) and ``LIMIT_COUNT``
-(0x000A), which count the blocks whose correction reached 0x00 or 0xFF
-(Escalante-OIC interface, Register map). A release 1.1 block reads zero at
-both addresses, so ``LIMIT_EVENTS[31]``, which reads 1, tells the releases
-apart. The ECO added 246 cells to the top and moved none, and its standard
-cells draw 15.06 mW instead of 14.97 mW.
 
-Release 1.2.1 (commit ``9e52c06``, run 81) has release 1.2's layout: the
-same routed DEF and netlist of both levels and of the ECO's top, so the same
-GDS, LEF, Liberty, SPEF and pin order, and every figure here holds for it.
-It adds a decided equivalence proof of the ECO's routed top against the RTL
-and proofs of the monitor's register rules, and changes nothing that chip
-integration reads.
+Releases
+========
+
+Two releases serve two grades of the chip. Both have the same ports, register
+map, pin order, layers, supplies and latency in cycles, and a release 1.2
+driver works with both.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Figure
+     - Release 2.0
+     - Release 1.2.1
+   * - DAC rate, ``clk_core``
+     - 10 GS/s, 800 ps (1.25 GHz)
+     - 9 GS/s, 888.9 ps (1.125 GHz)
+   * - Hand-off views
+     - ``make handoff`` at its release commit
+     - ``make handoff`` at commit ``9e52c06`` (run 81)
+   * - Outline
+     - derived at the grade's RTL freeze, both levels 1 to 2% larger than
+       release 1.2.1's in the speed-grade study
+     - top 395.712 x 177.12 um, tile 90.288 x 35.1 um
+   * - Pin positions
+     - follow the new outline
+     - Escalante-OIC interface, Pin order
+   * - Limit monitor
+     - in the top's RTL
+     - functional ECO on the routed top of release 1.1
+
+Release 2.0 is the 10 GS/s grade and the main line. Its outline is larger and
+its pins move with it, so it cannot replace release 1.2.1 in place. Release
+1.2.1 remains the 9 GS/s chip's hand-off, buildable from its commit, until
+that chip takes the new outline. A netlist closed at 800 ps also meets
+888.9 ps. The outline of release 2.0 is recorded in the run record *Release
+2.0 first full pass*.
+
+The figures in the rest of this document are those of release 1.2 (commit
+``0e86330``, run 53 of the run table), one ``make signoff`` from a clean
+checkout under the sign-off command's release bars, which built both levels
+of release 1.1, added the limit monitor to the top as a functional ECO,
+signed off the tile, the frozen top and the ECO's top, and ran the project's
+own checks on the ECO's layout. Release 1.2 replaced release 1.1 (commit
+``8970444``) in place, with the same pins, pin order, footprint and tile. Its
+top adds two registers in the ``clk_core`` domain, ``LIMIT_EVENTS`` (0x0003)
+and ``LIMIT_COUNT`` (0x000A), which count the blocks whose correction reached
+0x00 or 0xFF (Escalante-OIC interface, Register map). A release 1.1 block
+reads zero at both addresses, so ``LIMIT_EVENTS[31]``, which reads 1, tells
+the releases apart. The ECO added 246 cells to the top and moved none, and
+its standard cells draw 15.06 mW instead of 14.97 mW.
+
+Release 1.2.1 has release 1.2's layout: the same routed DEF and netlist of
+both levels and of the ECO's top, so the same GDS, LEF, Liberty, SPEF and pin
+order, and every figure here holds for it. It adds a decided equivalence
+proof of the ECO's routed top against the RTL and proofs of the monitor's
+register rules, and changes nothing that chip integration reads. The figures
+of release 2.0 replace them once it is released.
+
 
 Instances
 =========
@@ -188,10 +228,12 @@ of its clock, with no hold relation.
      - Minimum low time
      - Clears
    * - ``rst_core_n``
-     - 8 ``clk_core`` cycles (7.1 ns)
+     - 8 ``clk_core`` cycles (6.4 ns in release 2.0, 7.1 ns in release
+       1.2.1)
      - The compute domain's pipeline, block-state loop, poles, capture, LMS
-       unit and register block. The coefficient words, capture buffers,
-       pass-through stages and a raised acknowledge are kept.
+       unit, register block and limit monitor. The coefficient words,
+       capture buffers, pass-through stages and a raised acknowledge are
+       kept.
    * - ``rst_reg_n``
      - 4 ``clk_reg`` cycles (16 ns)
      - The register bridge's front end and ``reg_ack``.
@@ -331,6 +373,8 @@ Sign-off adds the specification's allowance of 1.5 mW for each coefficient
 SRAM and 4 mW for each capture SRAM to the power that the SRAMs' views state,
 so the SRAM figure counts both, and the same power sets the drop. The activity
 comes from a simulation without cell delays, so glitch power is left out.
+Release 2.0 scales the allowance with the clock to 1.67 mW for each
+coefficient SRAM and 4.45 mW for each capture SRAM, 23.93 mW in all.
 
 
 Pins and layers

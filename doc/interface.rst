@@ -9,6 +9,11 @@ ports reach are specified in Escalante-OIC plan. Edge numbers count
 ``clk_core`` rising edges in block m's frame, with edge 0 the one at which the
 input register captures ``smp_*`` of block m.
 
+This document describes release 2.0, the 10 GS/s grade, with ``clk_core`` at
+800 ps. Release 1.2.1, the 9 GS/s grade at 888.9 ps, has the same ports,
+registers, pin order and timing in cycles, on a smaller outline with other
+pin positions (Pin order).
+
 
 Ports
 =====
@@ -33,7 +38,7 @@ needs after the block's output. Every minimum delay is zero.
      - 1
      -
      - south, centre
-     - 888.9 ps period
+     - 800 ps period
    * - ``rst_core_n``
      - in
      - 1
@@ -140,13 +145,16 @@ have no reset, and neither reset nor any register access disturbs them.
 Pin order
 ---------
 
-The north and south pins lie in the order below, from west to east. The
-hand-off holds the same list with the layer, centre and size of every pin in
-``oic_top_pins.csv``, which ``scripts/pin_order.py`` writes from the routed
-layout, and the test suite checks this table against that file. Column c is
-the tile column c from the west, and the middle channel lies between columns 1
-and 2 at the centre of the edge. Pin sizes are width by depth, and a step is
-the distance from a pin's centre to the next one's within the row.
+The north and south pins lie in the order below, from west to east. The order,
+layers, pin sizes and placing rule are the same in every release. The centres
+in the table are those of release 1.2.1, and release 2.0's centres move with
+its outline. The hand-off of each release holds the list with the layer,
+centre and size of every pin in ``oic_top_pins.csv``, which
+``scripts/pin_order.py`` writes from the routed layout, and the test suite
+checks this table against that file. Column c is the tile column c from the
+west, and the middle channel lies between columns 1 and 2 at the centre of the
+edge. Pin sizes are width by depth, and a step is the distance from a pin's
+centre to the next one's within the row.
 
 .. list-table::
    :header-rows: 1
@@ -245,13 +253,14 @@ bus, and on the south edge its 16 sample bits and then 16 pass-through bits.
 Every bus runs from its lowest bit in the west, so ``dac_code[16i]`` of lane i
 is its westernmost code pin and the most significant bit ``dac_code[16i+15]``
 its easternmost. The 80 north pins of a column are spread evenly over the
-90.288 um column and the 64 south pins likewise, each centre snapped up to the
-M7 track grid (0.016 um plus a multiple of 0.064 um), so neighbours are
-1.088 um or 1.152 um apart on the north edge and 1.408 um or 1.472 um on the
-south. Every pin is drawn from the die edge inwards, and the die is
-395.712 um by 177.120 um. The serializer and the adjacent channel must place
-the pins that face these edges in the same order, on the same layer and at the
-same x centres, so that every connection runs straight across the boundary.
+column (90.288 um wide in release 1.2.1) and the 64 south pins likewise, each
+centre snapped up to the M7 track grid (0.016 um plus a multiple of 0.064 um),
+so neighbours are 1.088 um or 1.152 um apart on the north edge and 1.408 um or
+1.472 um on the south. Every pin is drawn from the die edge inwards, and the
+die of release 1.2.1 is 395.712 um by 177.120 um. The serializer and the
+adjacent channel must place the pins that face these edges in the same order,
+on the same layer and at the same x centres, so that every connection runs
+straight across the boundary.
 
 The west edge carries ``obs_valid``, ``obs_data``, ``reg_req``, ``reg_we``,
 ``reg_addr``, ``reg_wdata``, ``reg_ack``, ``reg_rdata``, ``clk_reg`` and
@@ -265,9 +274,11 @@ Tile ports
 ``oic_tile`` has no parameters, and ``oic_top`` holds it as ``u_lane0`` to
 ``u_lane7``. B is the branch count, and branch b of a per-branch bus occupies
 bits ``[W·b + W - 1 : W·b]``, with W = 12 for poles and 16 for states. Every
-tile output is driven by a register placed at its pin. The tile's share of a
-path is the period less the budget and the 25 ps setup uncertainty, so the
-tile keeps most of the period on its inputs and little on its outputs.
+tile output is driven by a register placed at its pin. Budgets count from the
+mean clock arrival at the tile's registers, and the tile's share of a path is
+the period less the budget and the 25 ps setup uncertainty, so the tile keeps
+most of the period on its inputs and little on its outputs. Escalante-OIC
+plan, Tile port budgets, derives each budget.
 
 .. list-table::
    :header-rows: 1
@@ -290,7 +301,7 @@ tile keeps most of the period on its inputs and little on its outputs.
      - 1
      - spine
      - synchronous, active high
-     - input 250 ps
+     - input 265 ps
    * - ``lane_skew``
      - in
      - 5
@@ -302,55 +313,55 @@ tile keeps most of the period on its inputs and little on its outputs.
      - 1, 16, 6, 1
      - spine
      - captured at 1
-     - input 250 ps
+     - input 265 ps
    * - ``lane_pole``
      - in
      - 12B
      - spine
      - committed p, sampled at edge 2 + s_i of the switch block
-     - input 250 ps
+     - input 265 ps
    * - ``lane_pole_power``
      - in
      - 12B
      - spine
      - committed p^(i+1), sampled at edge 18 of the switch block
-     - input 250 ps
+     - input 265 ps
    * - ``lane_state``
      - in
      - 16B
      - spine
      - S[m-1], masked by the restart rule, captured at 18
-     - input 250 ps
+     - input 265 ps
    * - ``lane_coef_read``, ``lane_coef_addr``
      - out
      - 1, 6
      - spine
      - loaded at 18, sampled by the lane copy at 19
-     - output 750 ps
+     - output 635 ps
    * - ``lane_coef_data``
      - in
      - 64
      - spine
      - captured at 20
-     - input 450 ps
+     - input 360 ps
    * - ``lane_out_valid``, ``lane_out_code``, ``lane_out_corr``
      - out
      - 1, 16, 8
      - spine
      - loaded at 23
-     - output 750 ps
+     - output 635 ps
    * - ``chain_in_ps``
      - in
      - 16B
      - west
      - used by the chain stage for the register at 3 + s_i
-     - input 150 ps, then the worse measured feed
+     - input 170 ps
    * - ``chain_out_ps``
      - out
      - 16B
      - east
      - loaded at 3 + s_i
-     - output 750 ps
+     - output 635 ps
    * - ``scan_en``
      - in
      - 1
@@ -364,14 +375,15 @@ tile keeps most of the period on its inputs and little on its outputs.
      -
      - 10 ns shift clock
 
-Outputs keep 114 ps in the tile for the clock to output of their pin register.
-``lane_coef_data`` comes from the lane copy, whose read delay is an estimated
-327 ps at SS, and leaves the tile 414 ps. ``chain_in_ps`` is the one input
-consumed by logic before a register, the chain stage's multiply-add. It is
-driven by lane i-1's ``chain_out_ps`` across a channel, by hop register 2 for
-lane 4 (loaded at edge 8), or by a constant zero for lane 0. Its starting
-budget of 150 ps covers a pin register and 10 um of wire, and after placement
-the tile is closed with the worse of the two measured feeds.
+Outputs keep 140 ps in the tile for the clock to output of their pin
+register and its port buffer. ``lane_coef_data`` comes from the lane copy,
+whose read delay rests on the generated SRAM view, and leaves the tile
+415 ps. ``chain_in_ps`` is the one input consumed by logic before a register,
+the chain stage's multiply-add, which keeps 605 ps. It is driven by lane
+i-1's ``chain_out_ps`` across a channel, by hop register 2 for lane 4 (loaded
+at edge 8), or by a constant zero for lane 0. Its budget is that of lane 4's
+feed, the worse of the two, with the setup uncertainty of the hop counted
+once. In the ``func`` mode ``scan_in`` and ``scan_out`` have 240 ps each.
 
 ``lane_coef_read`` is low during reset and until the first live block after it
 reaches the coefficient stage. The top changes ``lane_pole`` and
@@ -502,7 +514,8 @@ are cleared by writing ones.
      - RW
      - 0
      - New in release 1.2. [15:0] the number of blocks with a hit in at
-       least one lane. A write loads it from ``reg_wdata[15:0]``.
+       least one lane, saturating at 0xFFFF. A write loads it from
+       ``reg_wdata[15:0]``.
    * - 0x0100 + 16b + j
      - ``POLE_SHADOW``
      - RW
@@ -545,12 +558,21 @@ are cleared by writing ones.
 are cleared by a core reset, so a ``COEF_HI`` read returns zero until a
 ``COEF_LO`` read. The coefficient words and capture rows have no reset value.
 
-``LIMIT_EVENTS`` and ``LIMIT_COUNT`` belong to the limit monitor. Release 1.1
-leaves both addresses unmapped, so software tells a release 1.2 block by
-``LIMIT_EVENTS[31]``. A block has a hit in lane i when it is sent with
-``dac_valid`` high and lane i's correction (``dac_corr[8i+7:8i]``) is 0x00 or
-0xFF, whether the correction saturated there or came out exactly at that
-value.
+``LIMIT_EVENTS`` and ``LIMIT_COUNT`` belong to the limit monitor, which is part
+of the top's RTL in release 2.0. Releases 1.2 and 1.2.1 add it to the routed
+top of release 1.1 as an ECO with the same registers, addresses and timing.
+Release 1.1 leaves both addresses unmapped and reads zero there, so software
+tells a block with the monitor by ``LIMIT_EVENTS[31]``.
+
+A block has a hit in lane i when it is sent with ``dac_valid`` high and lane
+i's correction (``dac_corr[8i+7:8i]``) is 0x00 or 0xFF, whether the correction
+saturated there or came out exactly at that value. A block is sent at edge e
+when the DAC output register loads it at that edge. A block sent at edge e
+with a hit sets the ``LIMIT_EVENTS`` bits of its hit lanes at edge e + 2, and
+at the same edge it steps ``LIMIT_COUNT`` by one unless the count holds
+0xFFFF. A block sent with ``dac_valid`` low changes neither register. Both
+registers are in the ``clk_core`` domain. ``rst_core_n`` clears them, and
+``rst_reg_n`` leaves them as they are (Resets).
 
 Timing of writes
 ----------------
@@ -559,8 +581,8 @@ The core performs an access in one ``clk_core`` cycle between the rise of
 ``reg_req`` and the rise of ``reg_ack``. Let that cycle begin at edge p. A
 write that is performed takes effect at the edges below, and a held write
 takes effect in the same way from the cycle in which it is finally performed.
-The last row gives the blocks that a read of the limit monitor reflects. A
-block is sent at edge e when the DAC output register loads it at that edge.
+The last row gives the blocks that a read of the limit monitor reflects
+(Register map gives the edge at which a sent block reaches its registers).
 
 .. list-table::
    :header-rows: 1
@@ -788,5 +810,8 @@ coefficient copies keep their words. Which block is the first depends on the
 phase of the rising edge, so a testbench that keeps ``smp_valid`` low for the
 first 8 cycles after the rise does not depend on it.
 
-A core reset holds ``LIMIT_EVENTS`` and ``LIMIT_COUNT`` at their reset values
-until it ends. The register reset leaves both unchanged.
+``LIMIT_EVENTS`` and ``LIMIT_COUNT`` hold their reset values from the third
+``clk_core`` edge after ``rst_core_n`` falls until the reset ends, and no
+block sent before the reset ends sets them, because ``dac_valid`` is low by
+then. They count again from the first block sent with ``dac_valid`` high
+after the reset. The register reset leaves both unchanged.

@@ -2,18 +2,26 @@
 Escalante-OIC plan
 ==================
 
-Escalante-OIC corrects the output-impedance error of one 16-bit, 9 GS/s
+Escalante-OIC corrects the output-impedance error of one 16-bit
 current-steering DAC channel. The direct-RF transmit chip carries four such
 channels, and each has its own instance of the block. In every cycle of the
-1.125 GHz compute clock (the DAC rate over eight) the block takes eight
-offset-binary codes. It predicts the error of the 63 thermometer cells that
-each code's upper six bits drive, from their on-count and from three
-first-order memory branches, and sends each code north with an 8-bit
-correction for the LSB sub-DAC, 192 bits per cycle in all. An LMS unit refines
-the per-on-count coefficients from a captured window of codes and observation
-samples. A limit monitor, new in release 1.2, records how often a correction
-reaches an end of the LSB sub-DAC's range. The block also carries the adjacent
-channel's sample bus through two register stages.
+compute clock (the DAC rate over eight) the block takes eight offset-binary
+codes. It predicts the error of the 63 thermometer cells that each code's
+upper six bits drive, from their on-count and from four first-order memory
+branches, and sends each code north with an 8-bit correction for the LSB
+sub-DAC, 192 bits per cycle in all. An LMS unit refines the per-on-count
+coefficients from a captured window of codes and observation samples. A limit
+monitor records how often a correction reaches an end of the LSB sub-DAC's
+range. The block also carries the adjacent channel's sample bus through two
+register stages.
+
+Release 2.0 is the 10 GS/s grade, with ``clk_core`` at 800 ps (1.25 GHz). It
+implements the block again from RTL at that period, with the limit monitor in
+the top's RTL, and keeps every other figure of the specification (Clocks,
+resets and modes). Its outline is larger than that of release 1.2.1 and its
+pins move with it, so release 1.2.1, at 888.9 ps (1.125 GHz), remains the
+9 GS/s chip's hand-off until that chip takes the new outline (Release
+history).
 
 The block is built on ASAP7 at two levels. Eight copies of one hardened lane
 tile (``oic_tile``) stand around the top (``oic_top``), which holds all eleven
@@ -342,11 +350,13 @@ The correction saturates without a trace. A lane whose correction keeps
 reaching 0x00 or 0xFF is the first sign of a coefficient set that has drifted
 or of a pole set that no longer fits the channel, and software that writes
 coefficients and poles and runs the update cannot otherwise see it. The limit
-monitor, new in release 1.2, records such blocks in two registers,
-``LIMIT_EVENTS`` and ``LIMIT_COUNT`` (Escalante-OIC interface, Register map,
-which also defines a hit). The top sees only the sent code, so the monitor
-works on the DAC output register and does not tell a saturated correction from
-one that is exactly at the limit.
+monitor (``oic_limit_monitor``, part of the top's RTL) records such blocks in
+two registers, ``LIMIT_EVENTS`` and ``LIMIT_COUNT`` (Escalante-OIC interface,
+Register map, which also defines a hit). The top sees only the sent code, so
+the monitor works on the DAC output register and does not tell a saturated
+correction from one that is exactly at the limit. Its registers, addresses and
+timing of writes and resets are those of release 1.2, so a release 1.2 driver
+works unchanged.
 
 Registers
 ---------
@@ -356,30 +366,22 @@ correction bits in the DAC output register, gated by ``dac_valid``, loads the
 lane's hit flag. The flags set the eight sticky bits of ``LIMIT_EVENTS`` and
 step the 16-bit count of ``LIMIT_COUNT``, and the write and clear decode of
 both registers stands with them. Both registers are in the ``clk_core`` domain
-and are cleared by the core reset only. The hit flags have no reset, because ``dac_valid`` is
-low from the first edge of the synchronized core reset and clears them before
-the reset ends.
+and are cleared by the core reset only. The hit flags have no reset, because
+``dac_valid`` is low from the first edge of the synchronized core reset and
+clears them before the reset ends.
 
-The released read path returns zero at 0x0003 and 0x000A, so the patch keeps
-its expression and ORs the monitor's read word in after it. The ECO then adds
-gates at the inputs of the read data register and copies none of the released
-read multiplexer, whose cone is larger than the whole monitor (Design review,
-E1).
+The register block decodes no register of its own at 0x0003 and 0x000A, so
+its read word is zero there and a write there is never held. The read data is
+the register block's word ORed with the monitor's, which is zero at every
+other address.
 
 Clock and scan
 --------------
 
-Every new flop is clocked from a leaf of the ``clk_core`` tree that no clock
-gate controls, such as a leaf of the DAC output registers, which load in every
-cycle. A leaf behind a gate (the pole broadcast copy's, or the read data
-register's) would stop the monitor between the gate's rare openings, and
-equivalence would fail on an enable that the RTL does not have.
-
-Every new flop is a scan flop and joins the nearest of the top's own
-``clk_core`` chains. It never joins the ``clk_reg`` chain, whose clock
-insertion differs enough to race it in shift. No chain may exceed 600 flops.
-The top's ``clk_core`` chains hold 469 or 470 flops (run 44), so a chain stays
-within 502 even if all 32 new flops join it.
+The monitor's flops are clocked by ``clk_core`` with no clock gate, because
+its registers can change in any cycle that sends a block. They are scan flops,
+and the flow stitches them into the top's own ``clk_core`` chains with the
+other flops of the top (Scan).
 
 Size
 ----
@@ -388,12 +390,8 @@ The monitor has 32 flops (8 hit flags, 8 sticky bits and 16 count bits) and
 about 300 cells in all: some 56 gates for the eight tests, about 100 for the
 count with its load and saturation, about 25 for the sticky bits' set and
 clear, about 50 for the write decode and the read word's gates, and some 40
-buffers on the lines along the spine. The flops load in every cycle and
-dominate its power. At about 1.5 uW each at TT (about 0.85 fJ a cycle at the
-clock pin of the kit's scan flop, and a share of the leaf) they draw about
-0.05 mW, and with the tests following the workload's corrections the monitor
-is estimated at about 0.1 mW. Release 1.2 allows at most 600 added cells and
-0.3 mW more standard-cell power on the workload at TT.
+buffers on the lines along the spine. The ECO of release 1.2 added 246 cells
+for it.
 
 
 Pipeline
@@ -435,13 +433,15 @@ In the tile table, s is the tile's ``lane_skew``.
      - ``lane_state`` captured. ``lane_coef_addr`` and ``lane_coef_read``
        load. Full-state stage's copy of p^(i+1), on the switch block.
    * - 19
-     - Unsaturated full state, 18 bits a branch.
+     - Full state's tree sum and carry above bit 12, and the carry out of
+       their low twelve bits, 37 bits a branch.
    * - 20
-     - Full state s = sat16 of it. ``lane_coef_data`` captured.
+     - Full state s = sat16 of their sum. ``lane_coef_data`` captured.
    * - 21
-     - Correction sum and carry.
+     - Sums and carries of the correction's two trees, four words of 30
+       bits at B = 4.
    * - 22
-     - (acc + 2^17) >>> 18.
+     - (acc + 2^17) >>> 18, from the four words.
    * - 23
      - ``lane_out_corr``, ``lane_out_code`` and ``lane_out_valid``.
 
@@ -475,6 +475,19 @@ The chain stage keeps its pole as radix-4 digits, formed when the pole copy
 loads. The change (as d·2^18) and the rounding constant 2048 are two more rows
 of the carry-save tree, which ends in one carry-propagate adder. The
 full-state stage keeps p^(i+1) in the same form.
+
+The full state and the correction sum each finished a whole multiply-add in
+one cycle at 888.9 ps. At 800 ps both are retimed across their existing
+registers, and no cycle is added. At edge 19 the full state registers its
+carry-save tree's sum and carry above bit 12 (18 bits each) with the carry out
+of their low twelve bits, and adds them at edge 20 ahead of the saturation. At
+edge 21 the correction registers the sum and carry of two trees, one of the
+lower half of the branches' product rows and one of the upper half's with the
+static term and the rounding constant, and adds the four words at edge 22.
+The latency is unchanged, and the DAC output register drives the codes and
+corrections of block m from edge 24 (Top). At B = 4 the retiming adds 142
+flops a tile, 76 in the full state and 66 in the correction, and layout
+repair no longer needs SLVT cells on either adder.
 
 Data registers are not reset, and neither are the entries of the delay lines.
 Instead each tile counts the cycles since ``lane_reset`` in a counter that
@@ -641,10 +654,10 @@ Units
        decode, in the ``clk_core`` domain.
    * - limit monitor
      - top
-     - New in release 1.2 (``oic_limit_monitor``). Hit tests and flags on
-       the DAC output register's corrections, the sticky bits of
-       ``LIMIT_EVENTS``, the count ``LIMIT_COUNT``, their write and clear
-       decode and the read word.
+     - ``oic_limit_monitor``. Hit tests and flags on the DAC output
+       register's corrections, the sticky bits of ``LIMIT_EVENTS``, the
+       count ``LIMIT_COUNT``, their write and clear decode and the read
+       word.
    * - egress
      - top
      - DAC output register.
@@ -717,7 +730,7 @@ Clocks, resets and modes
      - Setup, hold uncertainty
      - Domain
    * - ``clk_core``
-     - 888.9 ps (1.125 GHz)
+     - 800 ps (1.25 GHz)
      - 25 ps, 8 ps
      - everything but the register bridge front end
    * - ``clk_reg``
@@ -725,9 +738,14 @@ Clocks, resets and modes
      - 100 ps, 8 ps
      - register bridge front end
 
-Setup is met at SS, 0.63 V and 100 C with OCV, and hold at SS and FF. The
-modes are ``func`` and ``shift``. In ``shift`` both clock ports run at 10 ns
-(100 MHz) with ``scan_en`` high, and in ``func`` ``scan_en`` is low.
+The period of ``clk_core`` is the grade's, and it was 888.9 ps (1.125 GHz)
+up to release 1.2.1. Every other figure is the specification's and stays as it
+was: the uncertainties, the register clock, scan shift, and the port delays of
+the top (320, 360, 400 and 440 ps, and 1.8 ns on the register port,
+Escalante-OIC interface, Ports). Setup is met at SS, 0.63 V and 100 C with 5%
+OCV, and hold at SS and FF. The modes are ``func`` and ``shift``. In ``shift``
+both clock ports run at 10 ns (100 MHz) with ``scan_en`` high, and in ``func``
+``scan_en`` is low.
 
 Each domain has its own active-low reset input (``rst_core_n``,
 ``rst_reg_n``) and its own reset synchronizer, two flops that pass both edges
@@ -780,7 +798,7 @@ top and every tile in reset together for several cycles.
 ``rst_reg_n`` must stay low for at least 4 ``clk_reg`` cycles. Two cover the
 front end's reset synchronizer, after which the request to the core is low.
 The other two hold it low for 8 ns, longer than the two to three ``clk_core``
-cycles (at most 2.7 ns) that the core's request synchronizer needs to see it
+cycles (at most 2.4 ns) that the core's request synchronizer needs to see it
 fall, so an unperformed access is dropped before a new request can rise.
 
 The pass-through registers have no reset and flush in two cycles, so neither
@@ -900,11 +918,33 @@ synthesis.
 Outline at RTL freeze
 ---------------------
 
-The RTL was frozen at commit ``65fe284``. Later RTL changes need a reason from a
-report, a review or a failing test. The flow's synthesis of the frozen RTL gave
-9,837 tile cells and 28,765 cells of the top's own logic, with 2,092 and 7,130
-flops. The floorplan scripts derive the outlines from that netlist in the same
-way as above.
+The floorplan scripts derive both outlines from the flow's synthesis of the
+frozen RTL in the way given above. The tile's core holds the area of the scan
+netlist's cells at the starting utilization of 60%, in an even number of rows
+and a width in steps of eight sites, inside margins of four rows and twenty
+sites, and its shape is chosen so that the top comes out at 2.2:1. The top's
+core is four tiles, three channels of 6 um and the east and west margins wide,
+and two tiles and the spine high. The spine is as tall as the starting
+utilization of 52% asks for the top's own cells, the SRAMs and the tiles
+counted at their outline, but at least 90 um. The top's floorplan script must
+place both tile rows inside the core for a tile of any height, because the
+taller tiles of the speed-grade study stood up to 42 nm above it.
+
+The netlists at 800 ps are larger than those of release 1.2.1. In the
+speed-grade study the tile with the retimed adders had 2,234 flops after
+synthesis and 2,034 um² of cells at global route, against 1,946 um² in
+release 1.2.1. Started at 60%, it came out at 90.72 x 35.64 um, two rows
+taller than the tile of release 1.2.1, and the top at 397.44 x 179.01 um.
+Both dies are therefore 1.5 to 2% larger than those of release 1.2.1 (record
+*Speed grade at 1.25 GHz*, What 800 ps takes). That is the grade's cost, and
+the starting utilizations stay at 60% and 52%. The outline that these give at
+RTL freeze is recorded in the run record *Release 2.0 first full pass* and
+locked as the goals. Later RTL changes need a reason from a report, a review
+or a failing test.
+
+Release 1.2.1 keeps the outline below, derived from the RTL frozen at commit
+``65fe284``. Its synthesis gave 9,837 tile cells and 28,765 cells of the top's
+own logic, with 2,092 and 7,130 flops.
 
 .. list-table::
    :header-rows: 1
@@ -929,8 +969,9 @@ way as above.
      -
      - 102.3 um, 6.05 um, 8.2 um
 
-Placement, clock trees and repair then raise the utilization to 70.2% in the
-tile and 55.7% in the top after routing (runs 7 and 13 of the run table).
+In release 1.2.1, placement, clock trees and repair then raise the
+utilization to 70.2% in the tile and 55.7% in the top after routing (runs 7
+and 13 of the run table).
 
 Placement
 ---------
@@ -969,8 +1010,10 @@ Layers and power
 The tile routes on M1 to M6 with its supply pins on M6. The top routes signals
 on M1 to M7, and M8 and M9 carry power. The static IR-drop limit of 2% per
 rail is shared between the levels, since their drops add, as 0.5% in the tile
-and 1.5% in the top. The top's analysis takes 1.5 mW for each coefficient
-SRAM and 4 mW for each capture SRAM, 21.5 mW in all.
+and 1.5% in the top. The specification's SRAM power, 1.5 mW for each
+coefficient SRAM and 4 mW for each capture SRAM, is given at 1.125 GHz. The
+top's analysis scales it with the clock to 1.67 mW and 4.45 mW, 23.93 mW in
+all.
 
 Bit slices
 ----------
@@ -1002,14 +1045,15 @@ synchronizer, because the scan output would then add a load to a flop that
 can go metastable in functional mode.
 
 The chain counts are package constants. ``TILE_SCAN_CHAINS`` is 4, which at
-the 2,092 flops of trial synthesis at B = 4 gives 523 flops a chain.
+the 2,234 flops of the tile with the retimed adders at B = 4 (2,092 before
+them) gives at most 559 flops a chain.
 ``TOP_OWN_SCAN_CHAINS`` is 16, which gives fewer than 500 flops a chain for
 the top's own flops, estimated at about 7,000 at B = 4. ``TOP_SCAN_CHAINS`` is
 48, the tiles' 32 and the top's 16. The flow gives every clock domain of the
 top at least one of its own chains and shares the rest in proportion to the
 flops, so the ``clk_reg`` domain has a chain of its own. The floorplan check
-fails a chain of more than 600 flops. The limit monitor's flops join the
-existing chains (Limit monitor, Clock and scan).
+fails a chain of more than 600 flops. The limit monitor's flops are stitched
+with the top's other ``clk_core`` flops.
 
 Chains are stitched by location after placement and reordered once the clock
 tree is built, so that the flops of one clock leaf follow each other and the
@@ -1028,24 +1072,129 @@ at the slow corner. In ``shift`` mode it has 3.0 ns of the 10 ns period.
 Budgets and risks
 =================
 
-The chain hop is the critical path and decides the use of SLVT cells, which
-the specification caps at 35% of cells. In one cycle, less the 25 ps setup
-uncertainty (863.9 ps), it covers the clock to output of lane i-1's
-partial-sum register, a channel of 6 um, the 12x16 multiply-add of lane i and
-about 90 um of wire to lane i's partial-sum register at its east edge. The
-pole's radix-4 digits are stored with the pole copy, and the change and the
-rounding constant are rows of the carry-save tree. Trial synthesis with margin
-at B = 4 uses SLVT for 34% of the tile's cells, just within the cap. If placed
-slack stays short, the hop is split into two cycles. Chain positions then
-reach 18, which the 5-bit ``lane_skew`` can hold, but the skew and partial-sum
-lines support positions 0 to 9 only and must deepen, and the latency grows.
-That is an architecture change and is reviewed again.
+Chain hop
+---------
+
+The chain hop is the critical path and sets the grade. In one cycle less the
+25 ps setup uncertainty (775 ps) it covers the clock to output of lane i-1's
+partial-sum register, a channel of 6 um or the feed from hop register 2, the
+12x16 multiply-add of lane i and about 90 um of wire to lane i's partial-sum
+register at its east edge. The pole's radix-4 digits are stored with the pole
+copy, and the change and the rounding constant are rows of the carry-save
+tree. The specification caps SLVT at 35% of the cells of each level.
+
+In the speed-grade study every cell of the chain stage's worst path was
+already SLVT, and the tile's shortest period was about 780 ps, so more SLVT
+cannot make the hop faster. With the retimed adders and the port budgets below
+the tile read -0.3 ps at global route when started at 60% (one run) and +0.2 to
++5.4 ps when started at 62% (three placer seeds, a spread of about 5 ps), with
+23 to 29% SLVT (record *Speed grade at 1.25 GHz*). The tile of release 1.2
+went from +7.5 ps at global route to +22.0 ps at sign-off, so a sign-off
+margin near 2% of the period is expected, against 2.5 to 2.8% in release 1.2.
+No tile has been routed at 800 ps. The first full pass routes and extracts
+the tile at 60% with three placer seeds and reports the chain stage by path
+group (record *Release 2.0 first full pass*).
+
+The hop stays one cycle, because splitting it would move every chain position,
+deepen the skew and partial-sum lines and change the latency that the
+testbench holds. If the routed and extracted tile at 60% still misses 800 ps
+on the chain stage after every change that keeps the latency (the retimed
+adders, the port budgets, the chain stage's placement and its tree), the hop
+is split into two cycles with one more cycle of latency. Chain positions then
+reach 18, which the 5-bit ``lane_skew`` can hold, and the skew and partial-sum
+lines, which support positions 0 to 9, must deepen. That changes the interface
+and is reviewed before the testbench is locked again (Design review, G2).
 
 The hop from lane 3 to lane 4 runs through hop register 1 at the east end and
-across the spine to hop register 2 at the west end. The tile, one netlist for
-every lane, is closed with the worse of its two chain feeds (a neighbor's
-register across a channel, or hop register 2 for lane 4) as its input delay,
-and the hop is checked in placed and flat timing.
+across the spine to hop register 2 at the west end, which stands within 10 um
+of lane 4's chain inputs. The tile, one netlist for every lane, is closed with
+the worse of its two chain feeds (a neighbor's register across a channel, or
+hop register 2 for lane 4) as its input delay, and the hop is checked in
+placed and flat timing.
+
+Tile port budgets
+-----------------
+
+Every tile output is driven by a register at its pin and keeps 165 ps of the
+period for that register's clock to output and its port buffer, so its output
+delay is 800 - 165 = 635 ps. The tile's own timing also takes the 25 ps setup
+uncertainty from that share, which leaves 140 ps to the pin. Release 1.2.1
+kept 150 ps before each output pin. In the speed-grade study the output paths
+(a register and two buffers) missed that share by a few picoseconds at 800,
+830 and 860 ps alike, wherever the tree placed their clocks, so the grade
+gives them 165 ps. All budgets count from the mean clock arrival at the
+tile's registers.
+
+An input launched in the spine arrives after a register at its own pin, which
+takes 165 ps as a tile output does, and after up to 95 um of spine wire with
+repeaters, allowed 100 ps. Its input delay is 265 ps, and the tile keeps
+510 ps. The coefficient word arrives after the lane copy's read access, about
+310 ps from the mean clock arrival at SS on the generated view, and half the
+spine wire's allowance, so its input delay is 360 ps and the tile keeps
+415 ps. The spine inputs give up 15 ps to the larger output share. In the
+study's first run at 800 ps the block state input had +337.5 ps of slack in
+the tile and the coefficient word +236.2 ps.
+
+The chain input is the one input that logic consumes before a register. The
+hop from lane i-1's partial-sum register to lane i's is one path, and flat
+timing checks it against the period with the setup uncertainty counted once.
+The 165 ps that the feeding register keeps before its pin already hold that
+uncertainty, so the chain input's budget gives it back. The feed then adds up
+to 30 ps for lane 4, whose chain input comes from hop register 2 up to 10 um
+away behind a port buffer of the top, and less for a neighbor across a
+channel. Every tile is closed with lane 4's feed, the worse of the two (Design
+review, G4). The chain input's delay is therefore 165 + 30 - 25 = 170 ps, and
+the chain stage keeps 800 - 170 - 25 = 605 ps, so that 165 + 30 + 605 ps make
+one period. Release 1.2.1 gave the chain input 150 + 30 = 180 ps and so
+counted the uncertainty twice, which at 800 ps would take 25 ps from the chain
+stage that the path does not need.
+
+The tile uses the time that these budgets give it, so the hop's flat slack
+falls as the tile closes. In the study the hop into lane 4 fell from +41.2 ps
+with release 1.2.1's budgets to between +12.7 and +37.5 ps with these. Flat
+setup of the hop into lane 4 is the check that the budgets hold.
+
+Hold margins
+------------
+
+Each level repairs hold to a margin above zero, because sign-off times the
+routed and extracted layout later and reads some endpoints worse than the
+repair's last estimate. Each margin is derived from the differences measured
+between the repair's timing and sign-off's.
+
+The tile repairs hold after the clock tree and at global route with a margin
+of 10 ps. On the tile of release 1.1, over the endpoints near the margin, the
+largest loss of hold slack from global route to sign-off at FF, the binding
+corner, was 9.6 ps, and the largest loss from the tile alone to flat timing
+was 0.05 ps. Their sum, rounded up, is 10 ps (record *Port buffers of the top
+and hold margin of the tile in release 1.1*). The largest loss is on a path
+from a tile input, whose minimum input delay the flow and sign-off count from
+different reference registers. Between the tile's own registers the loss was
+at most 4.4 ps. The figures rest on one layout.
+
+The top repairs hold once, at global route, with a margin of 3 ps. Release 1.0
+measured its routed hold slack 0.7 ps below that of global route and
+sign-off's 0.1 ps below the routed flow's, and flat timing read the top's own
+hold no worse than the top alone (record *Trials on the top's added cells*,
+Hold). Release 1.1 took this margin, which left +5.3 ps at FF at sign-off
+(record *Release 1.1*). The ECO stage pads any endpoint that still misses
+after routing.
+
+The top's margin does not cover its inputs in flat timing. The top's sign-off
+counts its input budgets from the mean clock arrival at its own registers,
+whereas flat timing counts them from the mean over every register of the
+block, the tiles' included, so the two read different hold slack at the same
+input. In the speed-grade study flat hold at SS read -4.7, -1.8 and -0.5 ps at
+global route in three runs, in the last two on inputs of the top (a sample
+input and the observation valid). Hold at the top's inputs must pass both in
+the top's sign-off and in flat timing at SS and FF (Design review, G5).
+
+Other paths
+-----------
+
+The top's own logic meets 800 ps as it is. In the study it read +14.5 ps at
+global route, the same as release 1.2 at 888.9 ps within 0.3 ps, and its
+shortest period was about 725 ps.
 
 The four-cycle loop is local to the spine's east end, but its input comes from
 the far end of the chain and its output drives all eight tiles. Both sides are
@@ -1060,7 +1209,7 @@ macros have real slow and fast views.
 
 The largest flat cost is storage. At B = 4 each tile holds 1,418 flops of
 delay line (80 in the skew line, 960 for partial sums and 378 in the code
-line), two thirds of its flops.
+line), nearly two thirds of its 2,234 flops.
 
 
 Engineering changes
@@ -1142,16 +1291,23 @@ The kinds that the ``[frozen]`` table keeps depend on the change.
 off both configurations. Misses of the ECO stand in the pending list under
 the name of its configuration.
 
-Release 1.2's limit monitor is the first change made this way. It changes the
-top alone, and the tile's database and views stay those of release 1.1. The
-frozen RTL, testbench, constraints and flow stay as they are, so make still
-rebuilds release 1.1's top from them. Make applies the patch in
-``eco/limit_monitor/`` to a copy under ``build/eco/limit_monitor/``, and the
-ECO script adds the new cells to the frozen routed top as the flow variant
-``limit_monitor``. It copies no cone of the read data register and adds gates
-at its inputs instead (Limit monitor, Registers). The sign-off configuration
-``signoff/oic_top-limit_monitor.toml`` has a ``[frozen]`` table with the
-frozen routed top as its start. The table keeps the ports, pins, pin order,
-outline, placement and clock tree and lists the added and removed cells under
-``except``, and its goals allow no moved cell and bound the cells added and
-removed and the nets rerouted.
+
+Release history
+===============
+
+Releases 1.0 to 1.2.1 ran ``clk_core`` at 888.9 ps (1.125 GHz) for a 9 GS/s
+channel, with the outline of Floorplan, Outline at RTL freeze. Release 1.2
+added the limit monitor to the frozen routed top of release 1.1 as a
+functional ECO by the method above and left the tile's database and views as
+they were. Its patch kept the released read path and ORed the monitor's read
+word in after it, so that the ECO copied no cone of the read data register
+(Design review, E1). The ECO's sign-off configuration kept the ports, pins,
+pin order, outline, placement and clock tree, and listed the added cells.
+Release 1.2.1 has the layout of release 1.2 and decides every equivalence
+proof of the ECO. It remains the 9 GS/s chip's hand-off, buildable from
+commit ``9e52c06`` with its ECO script, proofs and tests, until that chip
+takes the outline of release 2.0. A netlist closed at 800 ps also meets
+888.9 ps, but its outline and pin positions differ.
+
+Release 2.0 implements the block again at 800 ps, with the monitor in the
+top's RTL as the patch of release 1.2 wrote it.
