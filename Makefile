@@ -7,7 +7,6 @@ PICTURE_EXE ?= openroad
 .DEFAULT_GOAL := all
 
 include stages.mk
-include check_top.mk
 include tools/synthesis.mk
 include tools/layout.mk
 
@@ -235,16 +234,6 @@ test-eco: $(call stage_target,tile,6_final)
 	  tests/eco/run.sh $$case build/eco_cases/$$case $(call flow,oic_tile) || exit 1; \
 	done
 
-# The limit monitor's ECO on copies of the frozen top and its inputs, each damaged so that the
-# script must refuse it, and once unchanged against the released DEF. It reads the built release
-# and runs no stage, since its stamps are defined further down.
-ECO_REFUSALS = unchanged unknown_register renamed_register gated_leaves full_chains long_chain moved_cell
-.PHONY: test-eco-refusals
-test-eco-refusals:
-	for case in $(ECO_REFUSALS); do \
-	  tests/eco/refusals.sh $$case build/eco_refusals/$$case $(call flow,oic_top) NUM_CORES=$(NUM_CORES) || exit 1; \
-	done
-
 # the placed check's own tests on small bad inputs
 .PHONY: test-check-placed
 test-check-placed:
@@ -262,15 +251,14 @@ check-floorplan: $(call stage_target,tile,3_place) $(call stage_target,top,3_pla
 test-check-floorplan:
 	$(PYTHON) -m unittest discover -s tests -p 'test_check_floorplan.py'
 
-# The top's layout that the checks read (CHECK_TOP_VARIANT) against the same targets, on its
-# routed DEF, since an ECO variant has no placed stage of its own. Every rule of the placed check
-# runs on the routed DEF: placement, utilization, rows, routing and pin layers, scan flops and
+# The routed top against the same targets, on the final DEF that sign-off reads. Every rule of the
+# placed check runs on it: placement, utilization, rows, routing and pin layers, scan flops and
 # chains, outline, tiles, channels, memories, keep-outs and port edges. Its utilization also holds
-# the clock tree, the repair cells and the ECO's cells, within the same tolerance.
-routed_top_def = build/oic_top/flow/results/asap7/oic_top/$(CHECK_TOP_VARIANT)/6_final.def
+# the clock tree and the repair cells, within the same tolerance.
+routed_top_def = $(call final,oic_top)/6_final.def
 
-.PHONY: check-floorplan-eco
-check-floorplan-eco: test-check-floorplan
+.PHONY: check-floorplan-routed
+check-floorplan-routed: test-check-floorplan
 	@test -f $(routed_top_def) || { echo "FAIL $@: $(routed_top_def) is missing"; exit 1; }
 	$(PYTHON) scripts/check_floorplan.py --level oic_top --config flow/oic_top/config.mk \
 		--def $(routed_top_def) --lef-dir $(PLATFORM_DIR)/lef --lef $(tile_views)/oic_tile.lef
@@ -304,19 +292,13 @@ CHECKS ?= build/checks
 CELL_CLASS_SIGNOFF ?= build/signoff
 CELL_CLASS_STAGES := base/1_synth base/2_floorplan base/3_3_place_gp base/3_4_place_resized base/3_place \
 	base/4_cts base/5_1_grt base/6_final eco/6_final
-cell_class_power = $(if $(CELL_CLASS_SIGNOFF),--power $(CELL_CLASS_SIGNOFF)/$(call check_signoff,$(1))/power/instances.tsv \
-	--signoff-report $(CELL_CLASS_SIGNOFF)/$(call check_signoff,$(1))/report.json)
-
-# the top's ECO variant, whose final database follows the frozen one and whose new cells are
-# classed by the ECO's own names
-cell_class_variant = $(filter-out eco,$(call check_variant,$(1)))
-cell_class_stages = $(CELL_CLASS_STAGES) $(addsuffix /6_final,$(call cell_class_variant,$(1)))
+cell_class_power = $(if $(CELL_CLASS_SIGNOFF),--power $(CELL_CLASS_SIGNOFF)/$(1)/power/instances.tsv \
+	--signoff-report $(CELL_CLASS_SIGNOFF)/$(1)/report.json)
 
 define cell_class_rules
 .PHONY: cell-classes-$(1)
-cell-classes-$(1): $(foreach stage,$(call cell_class_stages,$(1)),$(CHECKS)/cell_classes/$(1)/$(stage).tsv)
+cell-classes-$(1): $(foreach stage,$(CELL_CLASS_STAGES),$(CHECKS)/cell_classes/$(1)/$(stage).tsv)
 	$(PYTHON) scripts/cell_classes.py --level $(1) --dumps $(CHECKS)/cell_classes/$(1) $(call cell_class_power,$(1)) \
-		$(addprefix --variant ,$(call cell_class_variant,$(1))) \
 		$(foreach stage,4_cts 5_1_grt 6_final,--stage-report build/$(1)/flow/logs/asap7/$(1)/base/report_$(stage).log) \
 		--synthesis build/$(1)/synth/cell_stats.json --rst $(CHECKS)/cell_classes_$(1).rst --csv $(CHECKS)/cell_classes_$(1).csv
 endef
@@ -370,55 +352,41 @@ handoff_sdc = mkdir -p $(handoff_work) && \
 	status=$$?; sed -n '/^hand-off read-back/,$$p' $(handoff_work)/$(1)_$(2)_$(3)_read_back.log | grep -v '^Warning 1010'; \
 	test $$status = 0
 
-# Release 1.2 hands off the tile of release 1.1 and the top of the ECO. $(1) level, with its
-# final results and their stage in handoff_results_LEVEL and handoff_layout_LEVEL, and its views
-# and their stage in handoff_views_LEVEL and handoff_stage_LEVEL
-handoff_results_oic_tile = $(call final,oic_tile)
-handoff_views_oic_tile = build/oic_tile/views
-handoff_stage_oic_tile = 8_views
-handoff_layout_oic_tile = 7_eco
-handoff_results_oic_top = $(eco_results)
-handoff_views_oic_top = $(eco_views)
-handoff_stage_oic_top = limit_monitor_views
-handoff_layout_oic_top = limit_monitor
-
+# $(1) level, handed off from the final results of its ECO stage and the views written from them
 define handoff_rules
 KEY_$(1)_handoff := $$(call key,constraints/$(1).sdc $$(handoff_scripts) tests/test_handoff.py doc/interface.rst,\
-    $$(KEY_$(1)_$$(handoff_layout_$(1))) $$(KEY_$(1)_$$(handoff_stage_$(1))) $$(KEY_oic_tile_8_views) $$(KEY_macros_views),$$(HANDOFF_MODES) $$(HANDOFF_CORNERS))
+    $$(KEY_$(1)_7_eco) $$(KEY_$(1)_8_views) $$(KEY_oic_tile_8_views) $$(KEY_macros_views),$$(HANDOFF_MODES) $$(HANDOFF_CORNERS))
 $$(call stage_results,$(1),handoff,$(handoff)/$(1)/$(1).gds $(handoff)/$(1)/$(1).v)
 
-$$(call stamp,$(1),handoff): | $$(call stamp,$(1),$$(handoff_stage_$(1))) $$(call stamp,oic_tile,8_views)
+$$(call stamp,$(1),handoff): | $$(call stamp,$(1),8_views) $$(call stamp,oic_tile,8_views)
 	$$(call stage_start,$(1),handoff,handoff)
 	rm -rf $(handoff)/$(1) && mkdir -p $(handoff)/$(1)
-	cp $$(handoff_results_$(1))/6_final.gds $(handoff)/$(1)/$(1).gds
-	cp $$(handoff_results_$(1))/6_final.v $(handoff)/$(1)/$(1).v
-	cp $$(handoff_results_$(1))/6_final.spef $(handoff)/$(1)/$(1).spef
-	cp $$(addprefix $$(handoff_views_$(1))/$(1),.lef _ss.lib _tt.lib _ff.lib) $(handoff)/$(1)/
+	cp $$(call final,$(1))/6_final.gds $(handoff)/$(1)/$(1).gds
+	cp $$(call final,$(1))/6_final.v $(handoff)/$(1)/$(1).v
+	cp $$(call final,$(1))/6_final.spef $(handoff)/$(1)/$(1).spef
+	cp $$(addprefix build/$(1)/views/$(1),.lef _ss.lib _tt.lib _ff.lib) $(handoff)/$(1)/
 	$$(foreach mode,$$(HANDOFF_MODES),$$(foreach corner,$$(HANDOFF_CORNERS),$$(call handoff_sdc,$(1),$$(mode),$$(corner)) && )) true
 	$$(if $$(filter oic_top,$(1)),$$(handoff_top_extras))
 	$$(stage_done)
 endef
 
 # the top's pin order, which the interface document is held to, and the SRAMs' generated views
-handoff_top_extras = $(PYTHON) scripts/pin_order.py --def $(handoff_results_oic_top)/6_final.def --out $(handoff)/oic_top/oic_top_pins.csv && \
+handoff_top_extras = $(PYTHON) scripts/pin_order.py --def $(call final,oic_top)/6_final.def --out $(handoff)/oic_top/oic_top_pins.csv && \
 	HANDOFF_PIN_ORDER=$(handoff)/oic_top/oic_top_pins.csv $(PYTHON) -m pytest -q tests/test_handoff.py -k interface_table && \
 	mkdir -p $(handoff)/oic_top/memories && cp build/macros/*_ss.lib build/macros/*_tt.lib build/macros/*_ff.lib $(handoff)/oic_top/memories/
 
-# Sign-off from the committed files: the frozen layout of both levels and the ECO on the frozen
-# top, the command on the tile, the frozen top and the ECO's top in that order, and the project's
-# own checks on the ECO's layout, with the equivalence proofs of the three routed netlists beside
-# them, the ECO's as a chain of three links. Every step runs; the target fails at the end if any
-# of them failed.
+# Sign-off from the committed files: the layout of both levels, the command on the tile and then
+# the top, and the project's own checks on the final layout, with the equivalence proofs of both
+# routed netlists beside them. Every step runs; the target fails at the end if any of them failed.
 SIGNOFF_CORES ?= 8
-.PHONY: signoff signoff-tile signoff-top signoff-eco
-signoff: layout eco-layout
+.PHONY: signoff signoff-tile signoff-top
+signoff: layout
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-tile || status=1; \
 	$(MAKE) --no-print-directory signoff-top || status=1; \
-	$(MAKE) --no-print-directory signoff-eco || status=1; \
-	$(MAKE) --no-print-directory -k -j 3 eq-oic_tile-final eq-oic_top-final eq-eco-final > build/equivalence.log 2>&1 & \
+	$(MAKE) --no-print-directory -k -j 2 eq-oic_tile-final eq-oic_top-final > build/equivalence.log 2>&1 & \
 	proofs=$$!; \
-	$(MAKE) --no-print-directory -k checks check-floorplan check-floorplan-eco || status=1; \
+	$(MAKE) --no-print-directory -k checks check-floorplan check-floorplan-routed || status=1; \
 	wait $$proofs || status=1; \
 	$(EQ_SUMMARY) build/equivalence.log; \
 	exit $$status
@@ -432,9 +400,6 @@ signoff-tile:
 signoff-top:
 	signoff run signoff/oic_top.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
-signoff-eco:
-	signoff run signoff/oic_top-limit_monitor.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
-
 # the checks that run on every landing; the README names this target
 .PHONY: ci
 ci:
@@ -444,113 +409,11 @@ ci:
 clean-layout:
 	rm -rf $(foreach level,$(LEVELS),build/$(level)/flow build/$(level)/views build/$(level)/pictures build/$(level)/stamps)
 
-# Release 1.2: the limit monitor, a functional ECO on release 1.1's frozen top. The frozen RTL,
-# bench and flow build release 1.1's top as before; the patch is applied to a copy of the sources,
-# which is synthesized and simulated on its own, and the ECO script adds the new cells to the
-# frozen routed top as the flow variant limit_monitor.
-ECO_COPY := build/eco/limit_monitor
-ECO_DESIGN := build/eco/limit_monitor.json
-ECO_SYNTH := build/eco/synth
-ECO_CELLS := build/eco/cells
-ECO_PATCH := eco/limit_monitor/limit_monitor.patch
-ECO_COPY_FILES := rtl tb model design.json tests/conftest.py tests/test_model.py
-ECO_GLUE_TOP := oic_limit_monitor_eco
-ECO_GLUE := eco/limit_monitor/$(ECO_GLUE_TOP).sv
-ECO_GLUE_SDC := eco/limit_monitor/$(ECO_GLUE_TOP).sdc
-ECO_UNIT_SOURCES := $(ECO_COPY)/rtl/oic_limit_monitor.sv
-ECO_NETLIST_SCRIPT := eco/limit_monitor/eco_netlist.py
-ECO_SCRIPT := eco/limit_monitor/eco.tcl
-eco_results := build/oic_top/flow/results/asap7/oic_top/limit_monitor
-eco_logs := build/oic_top/flow/logs/asap7/oic_top
-
-# the patched copy, remade when the patch or a file that it patches changes
-KEY_eco_copy := $(call key,$(ECO_PATCH) scripts/eco_design.py $(shell find $(ECO_COPY_FILES) -type f -not -path "*__pycache__*" | sort),,$(ECO_COPY_FILES))
-$(call stage_results,eco,copy,$(ECO_DESIGN) $(ECO_UNIT_SOURCES))
-
-$(call stamp,eco,copy):
-	$(call stage_start,eco,copy,copy)
-	rm -rf $(ECO_COPY) && mkdir -p $(ECO_COPY)/tests
-	cp -r rtl tb model design.json $(ECO_COPY)/
-	cp tests/conftest.py tests/test_model.py $(ECO_COPY)/tests/
-	patch -p1 --quiet --no-backup-if-mismatch -d $(ECO_COPY) < $(ECO_PATCH)
-	$(PYTHON) scripts/eco_design.py $(ECO_COPY) --out $(ECO_DESIGN)
-	$(stage_done)
-
-include tools/eco.mk
-
-# The sign-off's synthesized netlist of release 1.2 is the frozen top's with the ECO's cells added
-# as the layout adds them. A whole new synthesis builds the block state's products anew, whose
-# equivalence with the frozen layout's the sign-off command could not decide (run record Limit
-# monitor ECO on the frozen top).
-ECO_NETLIST := build/eco/netlist
-KEY_eco_netlist := $(call key,eco/limit_monitor/apply_netlist.py eco/limit_monitor/eco_netlist.py \
-    eco/limit_monitor/frozen_registers.txt,$(KEY_oic_top_synth) $(KEY_eco_cells) $(KEY_eco_synth))
-$(call stage_results,eco,netlist,$(ECO_NETLIST)/oic_top.v)
-
-$(call stamp,eco,netlist): | $(call stamp,oic_top,synth) $(call stamp,eco,cells)
-	$(call stage_start,eco,netlist,netlist)
-	rm -rf $(ECO_NETLIST) && mkdir -p $(ECO_NETLIST)
-	$(PYTHON) eco/limit_monitor/apply_netlist.py build/oic_top/synth/oic_top.v $(ECO_CELLS)/$(ECO_GLUE_TOP).v \
-	    --glue-top $(ECO_GLUE_TOP) --names $(ECO_SYNTH)/oic_top.v --registers eco/limit_monitor/frozen_registers.txt \
-	    --out $(ECO_NETLIST)/oic_top.v
-	$(stage_done)
-
-# the ECO on the frozen routed top, then the flow's last steps on its database as a variant of
-# their own, so that the frozen variant stays as it is
-KEY_oic_top_limit_monitor := $(call key,$(ECO_SCRIPT) eco/limit_monitor/frozen_registers.txt,$(KEY_oic_top_7_eco) \
-    $(KEY_eco_cells),$(ECO_HOLD_REPAIR_OPTIONS))
-$(call stage_results,oic_top,limit_monitor,$(addprefix $(eco_results)/6_final.,odb def v spef gds))
-
-$(call stamp,oic_top,limit_monitor): | $(call stamp,oic_top,7_eco) $(call stamp,eco,cells)
-	$(call stage_start,oic_top,limit_monitor,limit_monitor)
-	rm -rf $(eco_results) && mkdir -p $(eco_results)
-	$(call flow,oic_top) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/$(ECO_SCRIPT) RUN_LOG_NAME_STEM=limit_monitor \
-		ECO_RESULTS_DIR=$(CURDIR)/$(eco_results) ECO_CELLS_FILE=$(CURDIR)/$(ECO_CELLS)/cells.tcl > /dev/null
-	grep -h '^eco' $(eco_logs)/eco/limit_monitor.log
-	$(call flow,oic_top) FLOW_VARIANT=limit_monitor do-6_final.sdc do-6_report do-gds
-	$(stage_done)
-
-# the ECO top's abstract and timing views, one session a corner as for the frozen levels
-eco_views := build/oic_top/views_limit_monitor
-KEY_oic_top_limit_monitor_views := $(call key,flow/scripts/write_views.tcl,$(KEY_oic_top_limit_monitor))
-$(call stage_results,oic_top,limit_monitor_views,$(addprefix $(eco_views)/oic_top,.lef _ss.lib _tt.lib _ff.lib))
-
-$(call stamp,oic_top,limit_monitor_views): | $(call stamp,oic_top,limit_monitor)
-	$(call stage_start,oic_top,limit_monitor_views,limit_monitor_views)
-	mkdir -p $(eco_views)
-	$(call flow,oic_top) FLOW_VARIANT=limit_monitor run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl RUN_LOG_NAME_STEM=views_ss \
-		CORNERS=slow VIEW_STAGE=6_final VIEW_LIB=$(CURDIR)/$(eco_views)/oic_top_ss.lib VIEW_LEF=$(CURDIR)/$(eco_views)/oic_top.lef
-	$(call flow,oic_top) FLOW_VARIANT=limit_monitor run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl RUN_LOG_NAME_STEM=views_tt \
-		CORNERS=typical VIEW_STAGE=6_final VIEW_LIB=$(CURDIR)/$(eco_views)/oic_top_tt.lib $(view_typical_libs_oic_top)
-	$(call flow,oic_top) FLOW_VARIANT=limit_monitor run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl RUN_LOG_NAME_STEM=views_ff \
-		CORNERS=fast VIEW_STAGE=6_final VIEW_LIB=$(CURDIR)/$(eco_views)/oic_top_ff.lib
-	$(stage_done)
-
-# the ECO top's routed picture, which the README shows
-KEY_oic_top_limit_monitor_picture := $(call key,flow/scripts/layout_picture.tcl,$(KEY_oic_top_limit_monitor),$(PICTURE_EXE))
-$(call stage_results,oic_top,limit_monitor_picture,build/oic_top/pictures/routed_limit_monitor.png)
-
-$(call stamp,oic_top,limit_monitor_picture): | $(call stamp,oic_top,limit_monitor)
-	$(call stage_start,oic_top,limit_monitor_picture,limit_monitor_picture)
-	$(call picture,$(eco_results)/6_final.def,build/oic_top/pictures/routed_limit_monitor.png)
-	$(stage_done)
-
-include tools/eco_proof.mk
-
-.PHONY: eco-copy eco-layout eco-views eco-netlist
-eco-netlist: $(call stamp,eco,netlist)
-eco-copy: $(call stamp,eco,copy)
-eco-layout: $(call stamp,oic_top,limit_monitor) $(call stamp,oic_top,limit_monitor_picture) $(call stamp,eco,netlist)
-eco-views: $(call stamp,oic_top,limit_monitor_views)
-
 $(foreach level,$(LEVELS),$(eval $(call handoff_rules,$(level))))
 
 .PHONY: handoff
 handoff: $(foreach level,$(LEVELS),$(call stamp,$(level),handoff))
 	ls -l $(handoff)/*
-
-# the speed-grade study, outside every release target
-include study/speed_grade.mk
 
 # the project's own checks beside sign-off; this include turns on second expansion, so it stays last
 include tools/checks.mk

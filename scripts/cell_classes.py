@@ -32,13 +32,6 @@ CLASSES = [
     ("scan_en", "scan_en tree", ""),
 ]
 
-# Each ECO variant of a level, whose final database follows eco/6_final, has a title for its
-# classes and the names that its script gives its own cells. Every other cell new in the variant
-# is the ECO's repair, which the place-and-route tool names.
-VARIANTS = {
-    "limit_monitor": ("limit monitor ECO", r"limit_monitor_eco.*|u_limit_monitor\..*"),
-}
-
 # the repair steps' instance names
 PORT = r"(input|output)\d+"
 SCAN_PORT = r"scan_(in|out)_\d+_buffer"
@@ -95,13 +88,6 @@ def standard(row):
 def classify(name, stage, row, scan_en=True):
     """Class of a cell that is new at a stage, or None."""
     master, area, kind, role = row
-    variant = stage.split("/")[0]
-    if variant in VARIANTS and kind == "cell":
-        if re.fullmatch(VARIANTS[variant][1], name):
-            return variant
-        if re.fullmatch(f"{DESIGN_REPAIR}|{SETUP_REPAIR}|{HOLD_REPAIR}", name):
-            return f"{variant}_repair"
-        return None
     if scan_en and kind == "cell" and role == "scan_en":
         return "scan_en"
     if kind in ("tie", "tap"):
@@ -137,12 +123,6 @@ def read_power(path):
     return power
 
 
-def stage_name(stage):
-    """A stage as the table names it: the flow's step, or the variant after the base flow."""
-    variant, step = stage.split("/")
-    return step if variant == "base" else variant
-
-
 def stage_report_counts(path):
     """[(stage, standard cells)] of the stage report's summary lines in a log."""
     if not path.is_file():
@@ -158,8 +138,6 @@ def main():
     parser.add_argument("--level", required=True)
     parser.add_argument("--dumps", required=True, type=Path,
                         help="folder with one dump of cell_classes.tcl for each stage, base/1_synth.tsv to eco/6_final.tsv")
-    parser.add_argument("--variant", choices=sorted(VARIANTS),
-                        help="an ECO variant whose final database, VARIANT/6_final.tsv, follows eco/6_final")
     parser.add_argument("--power", type=Path, help="sign-off's per-instance power table of the final layout")
     parser.add_argument("--signoff-report", type=Path, help="sign-off's report.json, whose standard-cell power must match")
     parser.add_argument("--stage-report", type=Path, action="append", default=[],
@@ -176,16 +154,9 @@ def main():
 
 
 def report(options):
-    stages = STAGES + ([f"{options.variant}/6_final"] if options.variant else [])
-    dumps = [read_dump(options.dumps / f"{stage}.tsv") for stage in stages]
+    dumps = [read_dump(options.dumps / f"{stage}.tsv") for stage in STAGES]
     final = dumps[-1]
     checks = []
-    classes_shown = list(CLASSES)
-    if options.variant:
-        title = VARIANTS[options.variant][0]
-        after_eco = [key for key, _, _ in CLASSES].index("eco") + 1
-        classes_shown[after_eco:after_eco] = [(options.variant, title, options.variant),
-                                              (f"{options.variant}_repair", f"repair in the {title}", options.variant)]
 
     # the stage at which each cell of the final database first appears; a name that goes and
     # comes back counts from its return, since the cell was made anew
@@ -195,20 +166,20 @@ def report(options):
     for name, row in final.items():
         if not standard(row):
             continue
-        start = len(stages) - 1
+        start = len(STAGES) - 1
         while start > 0 and name in dumps[start - 1]:
             start -= 1
         first[name] = start
-        key = classify(name, stages[start], row)
+        key = classify(name, STAGES[start], row)
         if key is None:
-            unplaced.append(f"{name} ({row[0]}, new at {stages[start]})")
+            unplaced.append(f"{name} ({row[0]}, new at {STAGES[start]})")
         classes[name] = key
     if unplaced:
         raise Failure(f"{len(unplaced)} cells fit no class: {', '.join(sorted(unplaced)[:10])}")
 
     # cells new in each stage's own database, by stage and name alone, as the flow's logs count them
     added = Counter()
-    for index, stage in enumerate(stages):
+    for index, stage in enumerate(STAGES):
         for name, row in dumps[index].items():
             if standard(row) and (index == 0 or name not in dumps[index - 1]):
                 added[classify(name, stage, row, scan_en=False) or "other"] += 1
@@ -243,7 +214,7 @@ def report(options):
             checks.append(f"sign-off's power less its macros, {signed * 1e3:.3f} mW, equals the table's standard cells")
 
     # counts of the stage report and of synthesis
-    counted = {stage: sum(1 for row in dump.values() if row[2] == "cell") for stage, dump in zip(stages, dumps)}
+    counted = {stage: sum(1 for row in dump.values() if row[2] == "cell") for stage, dump in zip(STAGES, dumps)}
     for log in options.stage_report:
         for stage, cells in stage_report_counts(log):
             key = f"base/{stage}"
@@ -272,7 +243,7 @@ def report(options):
         starts = sorted({first[name] for name, found in classes.items() if found == key})
         if not starts:
             return stage
-        names = [stage_name(stages[index]) for index in (starts[0], starts[-1])]
+        names = [STAGES[index].split("/")[-1] if index < len(STAGES) - 1 else "eco" for index in (starts[0], starts[-1])]
         return names[0] if names[0] == names[1] else f"{names[0]} to {names[1]}"
 
     def add(title, stage, new, values):
@@ -280,22 +251,15 @@ def report(options):
         share = 100.0 * watts / level_power if level_power else None
         rows.append((title, stage, new, cells, area, watts * 1e3 if options.power else None, share))
 
-    for key, title, stage in classes_shown:
+    for key, title, stage in CLASSES:
         add(title, span(key, stage) if key == "scan_en" else stage, added[key] if key != "scan_en" else None, totals[key])
-    counted_total = [sum(totals[key][i] for key, _, _ in classes_shown) for i in range(3)]
-    if counted_total[0] != counted[stages[-1]]:
-        raise Failure(f"the classes hold {counted_total[0]} cells, the final database {counted[stages[-1]]}")
+    counted_total = [sum(totals[key][i] for key, _, _ in CLASSES) for i in range(3)]
+    if counted_total[0] != counted["eco/6_final"]:
+        raise Failure(f"the classes hold {counted_total[0]} cells, the final database {counted['eco/6_final']}")
     add("total counted by the stage report", "", None, counted_total)
     add("taps and ties", span("taps_ties", "2_floorplan"), added["taps_ties"], totals["taps_ties"])
     add("all standard cells", "", None, [counted_total[i] + totals["taps_ties"][i] for i in range(3)])
     rows.append(("synthesized netlist", "1_synth", synthesized, None, None, None, None))
-
-    # cells of the frozen layout that the ECO took out
-    if options.variant:
-        frozen = dumps[-2]
-        removed = [row for name, row in frozen.items() if standard(row) and name not in final]
-        rows.append((f"removed by the {VARIANTS[options.variant][0]}", options.variant, None, len(removed),
-                     sum(row[1] for row in removed), None, None))
     if added["other"]:
         checks.append(f"{added['other']} cells new at some stage fit no class and are gone from the final database")
 

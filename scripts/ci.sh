@@ -33,26 +33,14 @@ signoff_step() {
   signoff run "$config" -j 4 --out "$out" "$@"
 }
 
-# model and own checks
-# the pin order table is checked against the placed top below, since CI builds no hand-off, and
-# the limit monitor's proofs wait for the patched copy
+# model, register map, limit monitor proofs and the checks' own tests
+# The pin order table is checked against the placed top below, since CI builds no hand-off, and
+# tests/eco belongs to make test-eco, which needs a routed tile.
 step model_tests python3 -m pytest -q tests --ignore=tests/eco --deselect tests/test_handoff.py::test_interface_table_matches_pin_order
 
-# Function at both levels. The frozen top's RTL and bench stand in the lock, so its coverage
-# and mutants are those of release 1.1 and are left out here; release 1.2's top runs them on the
-# patched copy, whose bench is the frozen one with the limit monitor's checks added.
-step signoff_top_function signoff_step signoff/oic_top.toml build/ci/signoff_top --only lock,design,bench
+# function at both levels
+step signoff_top_function signoff_step signoff/oic_top.toml build/ci/signoff_top --only lock,design,bench,coverage,mutants
 step signoff_tile_function signoff_step signoff/oic_tile.toml build/ci/signoff_tile --only lock,design,bench,coverage,mutants
-
-# release 1.2: the patched copy, its model tests, the monitor's proofs, its register map and its function
-eco_tests() {
-  make eco-copy &&
-    python3 -m pytest -q build/eco/limit_monitor/tests &&
-    python3 -m pytest -q tests/eco/test_limit_monitor_proofs.py &&
-    REGISTER_MAP_ROOT=build/eco/limit_monitor python3 -m pytest -q tests/test_register_map.py
-}
-step eco_copy_tests eco_tests
-step signoff_eco_function signoff_step signoff/oic_top-limit_monitor.toml build/ci/signoff_eco --only lock,design,bench,coverage,mutants
 
 # synthesis and placement of both levels
 step layout_placed make place-tile views-tile place-top

@@ -1,6 +1,5 @@
 import functools
 import itertools
-import os
 import re
 from pathlib import Path
 
@@ -10,10 +9,8 @@ ROOT = Path(__file__).resolve().parents[1]
 DOCUMENT = ROOT / "doc" / "interface.rst"
 CASES = ROOT / "tests" / "cases" / "register_map"
 
-# the RTL and bench that the document is held to, the checkout's own or a patched copy
-SOURCES = Path(os.environ.get("REGISTER_MAP_ROOT") or ROOT).resolve()
-RTL = SOURCES / "rtl"
-BENCH = SOURCES / "tb" / "oic_tb.sv"
+RTL = ROOT / "rtl"
+BENCH = ROOT / "tb" / "oic_tb.sv"
 
 # Rows whose contents open with this sentence belong to the limit monitor. Release 1.1's RTL
 # lacks it and must leave their addresses unmapped; an RTL with the monitor must decode them there.

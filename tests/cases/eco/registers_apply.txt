@@ -1,1 +1,0 @@
-enable_qn u_register_block.enable
