@@ -9,10 +9,6 @@ CHECK_LEVELS = oic_tile oic_top
 CHECK_TOP = oic_top
 CHECK_BLOCK = oic_tile
 
-ifeq ($(filter check_top.mk,$(MAKEFILE_LIST)),)
-include check_top.mk
-endif
-
 # final: the routed layout, as sign-off judges it; placed: the placed databases, with wires
 # estimated from the placement and ideal clocks
 CHECK_STAGE ?= final
@@ -21,9 +17,9 @@ CHECK_PLATFORM = $(FLOW_HOME)/platforms/asap7
 CHECK_NLDM = $(CHECK_PLATFORM)/lib/NLDM
 CHECK_KIT_MODELS = $(wildcard $(CHECK_PLATFORM)/verilog/stdcell/asap7sc7p5t_*.v)
 CHECK_MACRO_MODELS = tb/macros/fakeregfile_64x64.sv tb/macros/fakeram_256x128.sv
-CHECK_RTL = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(CHECK_TOP_DESIGN) 2> /dev/null)
+CHECK_RTL = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' design.json 2> /dev/null)
 check_results = build/$(1)/flow/results/asap7/$(1)/base
-check_final = build/$(1)/flow/results/asap7/$(1)/$(call check_variant,$(1))
+check_final = build/$(1)/flow/results/asap7/$(1)/eco
 
 .SECONDEXPANSION:
 
@@ -32,9 +28,6 @@ checks: check-scan check-xprop check-flat-timing check-ir-budget check-vt-share 
 
 # inputs of each stage
 ifeq ($(CHECK_STAGE),placed)
-ifneq ($(CHECK_TOP_VARIANT),eco)
-$(error the top's variant $(CHECK_TOP_VARIANT) has no placed stage of its own, set CHECK_TOP_VARIANT=eco)
-endif
 check_def = $(call check_results,$(1))/3_place.def
 check_netlist = $(CHECKS)/placed/$(1).v
 check_spef = $(CHECKS)/placed/$(1).spef
@@ -111,9 +104,6 @@ SCAN_NETLISTS_oic_top ?= $(call check_netlist,oic_top) $(call check_netlist,oic_
 scan_trace = $(or $(SCAN_TRACE_NETLISTS_$(1)),$(SCAN_NETLISTS_$(1)))
 SCAN_EXTRA ?= 128
 
-# flops that the top's ECO stitched into its chains, each before a flop of the frozen top
-SCAN_NEW_FLOPS_oic_top ?= $(check_top_new_flops_$(CHECK_TOP_VARIANT))
-
 .PHONY: check-scan
 check-scan: $(addprefix check-scan-,$(CHECK_LEVELS))
 
@@ -137,8 +127,8 @@ check-scan-%: $(CHECK_CELLS)/stamp $$(call check_own,$$(SCAN_NETLISTS_$$*) $$(ca
 # four-state reset of the top, as RTL, synthesized netlist and layout netlist. The RTL run takes
 # the else branch of an if on an unknown condition, so the netlists are the strict runs.
 XPROP_FILES_rtl = $(CHECK_RTL)
-XPROP_DESIGN_rtl = $(CHECK_TOP_DESIGN)
-XPROP_FILES_synth = $(CHECK_TOP_SYNTH) build/$(CHECK_BLOCK)/synth/$(CHECK_BLOCK).v
+XPROP_DESIGN_rtl = design.json
+XPROP_FILES_synth = build/$(CHECK_TOP)/synth/$(CHECK_TOP).v build/$(CHECK_BLOCK)/synth/$(CHECK_BLOCK).v
 XPROP_FILES_layout = $(call check_netlist,$(CHECK_TOP)) $(call check_netlist,$(CHECK_BLOCK))
 
 .PHONY: check-xprop
@@ -187,7 +177,7 @@ check-flat-timing-%: $$(call check_own,$$(FLAT_INPUTS) $$(FLAT_LIBS_$$(call flat
 # Physical), against each level's own sign-off report
 IR_LIMIT_PCT = 2.0
 IR_REPORT_oic_tile ?= build/signoff/oic_tile/report.json
-IR_REPORT_oic_top ?= build/signoff/$(call check_signoff,oic_top)/report.json
+IR_REPORT_oic_top ?= build/signoff/oic_top/report.json
 
 .PHONY: check-ir-budget
 check-ir-budget:
