@@ -415,5 +415,8 @@ $(foreach level,$(LEVELS),$(eval $(call handoff_rules,$(level))))
 handoff: $(foreach level,$(LEVELS),$(call stamp,$(level),handoff))
 	ls -l $(handoff)/*
 
+# the tile's layout with other placer seeds, and its path groups
+include seeds.mk
+
 # the project's own checks beside sign-off; this include turns on second expansion, so it stays last
 include tools/checks.mk
