@@ -234,6 +234,15 @@ test-eco: $(call stage_target,tile,6_final)
 	  tests/eco/run.sh $$case build/eco_cases/$$case $(call flow,oic_tile) || exit 1; \
 	done
 
+# The top's floorplan through macro placement with the built tile's abstract made taller by each
+# count of rows, and the placed check's macro item on each: every tile must stay inside the core.
+FLOORPLAN_ROWS = 0 1 2 3 5
+.PHONY: test-floorplan-rows
+test-floorplan-rows: $(call stage_target,tile,8_views) $(call stamp,oic_top,synth)
+	for rows in $(FLOORPLAN_ROWS); do \
+	  tests/floorplan/run.sh $$rows build/floorplan_rows/$$rows $(call flow,oic_top) NUM_CORES=1 || exit 1; \
+	done
+
 # the placed check's own tests on small bad inputs
 .PHONY: test-check-placed
 test-check-placed:

@@ -985,6 +985,11 @@ orientations they lie close to it. Its lane ports, ``clk_core`` and its scan
 ports sit on the edge facing the spine (the tile's north edge, which faces
 south in the upper row).
 
+Every tile stands with its chain pins on the top's M4 tracks. These repeat
+every 48 nm and the rows every 270 nm, so each tile is moved toward the spine
+onto the next track, by less than 48 nm (the lower row up, the upper row
+down). Both rows then stay inside the core whatever the tile's height.
+
 The spine's west end holds the capture buffers, the master copy, the LMS unit,
 the register block, the register bridge and the observation input, with
 standard-cell rows west of the buffers for hop register 2, which stands within

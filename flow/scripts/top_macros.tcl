@@ -8,24 +8,25 @@ dict with geometry {}
 set tiles [tile_instances $block]
 set die [$block getDieArea]
 
-# mirrored copies keep their chain pins on the M4 tracks: the location moves down by what the
-# orientation shifts a pin off its track
-proc tile_pin_offset { tile_master orient } {
+# Each tile moves toward the spine until its chain pins meet an M4 track, the lower row up and
+# the mirrored upper row down, so both rows stay inside the core. The tiles are placed exactly
+# there, since place_macro's own snapping rounds up and can lift the upper row out of the core.
+proc tile_on_track { tile_master y orient } {
   set box [[lindex [[$tile_master findMTerm {chain_in_ps[0]}] getMPins] 0] getBBox]
-  set y [expr { ([$box yMin] + [$box yMax]) / 2 }]
+  set pin [expr { ([$box yMin] + [$box yMax]) / 2 }]
   if { $orient == "MX" } {
-    set y [expr { [$tile_master getHeight] - $y }]
+    set pin [expr { [$tile_master getHeight] - $pin }]
   }
   set track [track_grid M4 y]
-  set offset [expr { [snap_to_track $y $track] - $y }]
-  if { $offset > 0 } {
-    set offset [expr { $offset - [lindex $track 1] }]
+  set on_track [expr { [snap_to_track [expr { $y + $pin }] $track] - $pin }]
+  if { $orient == "MX" && $on_track > $y } {
+    set on_track [expr { $on_track - [lindex $track 1] }]
   }
-  return $offset
+  return $on_track
 }
 
-proc place_instance { inst x y orient } {
-  place_macro -macro_name [$inst getName] -location [list [dbu_um $x] [dbu_um $y]] -orientation $orient
+proc place_instance { inst x y orient args } {
+  place_macro -macro_name [$inst getName] -location [list [dbu_um $x] [dbu_um $y]] -orientation $orient {*}$args
 }
 
 # tiles: lanes 0 to 3 west to east in the lower row, lanes 4 to 7 above them mirrored so that
@@ -37,8 +38,8 @@ set spine_bottom [expr { $lower_y + $tile_height }]
 set spine_top $upper_y
 for { set column 0 } { $column < 4 } { incr column } {
   set x [expr { [$die xMin] + $margin + $column * ($tile_width + $channel) }]
-  place_instance [lindex $tiles $column] $x [expr { $lower_y + [tile_pin_offset $tile_master R0] }] R0
-  place_instance [lindex $tiles [expr { $column + 4 }]] $x [expr { $upper_y + [tile_pin_offset $tile_master MX] }] MX
+  place_instance [lindex $tiles $column] $x [tile_on_track $tile_master $lower_y R0] R0 -exact
+  place_instance [lindex $tiles [expr { $column + 4 }]] $x [tile_on_track $tile_master $upper_y MX] MX -exact
   lappend column_x $x
 }
 
