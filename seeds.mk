@@ -32,10 +32,10 @@ $(addprefix tile-seed-,$(TILE_SEEDS)): tile-seed-%:
 	grep -h 'Number of violations' $(call seed_logs,$*)/5_2_route.log | tail -1
 	$(call seed_report,$*,6_final)
 
-# the same path groups for the release build of the tile, seed 1
-.PHONY: tile-groups
-tile-groups:
-	test -f $(call results,oic_tile)/6_final.spef
-	$(foreach stage,5_1_grt 6_final,$(call flow,oic_tile) run RUN_SCRIPT=$(CURDIR)/flow/scripts/level_groups.tcl \
-	RUN_LOG_NAME_STEM=groups_$(stage) GROUP_STAGE=$(stage) GROUP_FILE=$(CURDIR)/build/oic_tile/groups_$(stage).txt > /dev/null && \
-	cat build/oic_tile/groups_$(stage).txt && ) true
+# the same path groups for the build of each level, at global route and routed
+.PHONY: groups-oic_tile groups-oic_top
+groups-oic_tile groups-oic_top: groups-%:
+	test -f $(call results,$*)/6_final.spef
+	$(foreach stage,5_1_grt 6_final,$(call flow,$*) run RUN_SCRIPT=$(CURDIR)/flow/scripts/level_groups.tcl \
+	RUN_LOG_NAME_STEM=groups_$(stage) GROUP_STAGE=$(stage) GROUP_FILE=$(CURDIR)/build/$*/groups_$(stage).txt > /dev/null && \
+	cat build/$*/groups_$(stage).txt && ) true

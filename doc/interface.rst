@@ -147,8 +147,8 @@ Pin order
 
 The north and south pins lie in the order below, from west to east. The order,
 layers, pin sizes and placing rule are the same in every release. The centres
-in the table are those of release 1.2.1, and release 2.0's centres move with
-its outline. The hand-off of each release holds the list with the layer,
+in the table are those of release 2.0, whose outline is larger than release
+1.2.1's, so every pin east of the west margin lies a little further east. The hand-off of each release holds the list with the layer,
 centre and size of every pin in ``oic_top_pins.csv``, which
 ``scripts/pin_order.py`` writes from the routed layout, and the test suite
 checks this table against that file. Column c is the tile column c from the
@@ -167,7 +167,7 @@ centre to the next one's within the row.
      - Steps (um)
      - Pins, west to east
    * - North, column 0
-     - 8.784 to 97.936
+     - 8.784 to 98.384
      - M7
      - 0.032 x 0.256
      - 1.088, 1.152
@@ -176,7 +176,7 @@ centre to the next one's within the row.
        ``dac_code[64]`` to ``dac_code[79]``, ``dac_corr[32]`` to
        ``dac_corr[39]``, ``thru_out_data[64]`` to ``thru_out_data[79]``
    * - North, column 1
-     - 105.168 to 194.320
+     - 105.552 to 195.152
      - M7
      - 0.032 x 0.256
      - 1.088, 1.152
@@ -185,13 +185,13 @@ centre to the next one's within the row.
        ``dac_code[80]`` to ``dac_code[95]``, ``dac_corr[40]`` to
        ``dac_corr[47]``, ``thru_out_data[80]`` to ``thru_out_data[95]``
    * - North, middle channel
-     - 196.380 to 199.404
+     - 197.244 to 200.268
      - M5
      - 0.024 x 0.192
      - 3.024
      - ``dac_valid``, ``thru_out_valid``
    * - North, column 2
-     - 201.488 to 290.640
+     - 202.320 to 291.920
      - M7
      - 0.032 x 0.256
      - 1.088, 1.152
@@ -200,7 +200,7 @@ centre to the next one's within the row.
        ``dac_code[96]`` to ``dac_code[111]``, ``dac_corr[48]`` to
        ``dac_corr[55]``, ``thru_out_data[96]`` to ``thru_out_data[111]``
    * - North, column 3
-     - 297.808 to 386.960
+     - 299.088 to 388.688
      - M7
      - 0.032 x 0.256
      - 1.088, 1.152
@@ -209,7 +209,7 @@ centre to the next one's within the row.
        ``dac_code[112]`` to ``dac_code[127]``, ``dac_corr[56]`` to
        ``dac_corr[63]``, ``thru_out_data[112]`` to ``thru_out_data[127]``
    * - South, column 0
-     - 8.976 to 97.808
+     - 8.976 to 98.256
      - M7
      - 0.032 x 0.256
      - 1.408, 1.472
@@ -217,7 +217,7 @@ centre to the next one's within the row.
        ``thru_in_data[15]``, ``smp_code[64]`` to ``smp_code[79]``,
        ``thru_in_data[64]`` to ``thru_in_data[79]``
    * - South, column 1
-     - 105.296 to 194.128
+     - 105.744 to 195.024
      - M7
      - 0.032 x 0.256
      - 1.408, 1.472
@@ -225,13 +225,13 @@ centre to the next one's within the row.
        ``thru_in_data[31]``, ``smp_code[80]`` to ``smp_code[95]``,
        ``thru_in_data[80]`` to ``thru_in_data[95]``
    * - South, middle channel
-     - 195.612 to 200.124
+     - 196.476 to 200.988
      - M5
      - 0.024 x 0.192
      - 1.488, 1.536
      - ``smp_valid``, ``thru_in_valid``, ``clk_core``, ``rst_core_n``
    * - South, column 2
-     - 201.616 to 290.512
+     - 202.512 to 291.792
      - M7
      - 0.032 x 0.256
      - 1.408, 1.472
@@ -239,7 +239,7 @@ centre to the next one's within the row.
        ``thru_in_data[47]``, ``smp_code[96]`` to ``smp_code[111]``,
        ``thru_in_data[96]`` to ``thru_in_data[111]``
    * - South, column 3
-     - 297.936 to 386.832
+     - 299.280 to 388.560
      - M7
      - 0.032 x 0.256
      - 1.408, 1.472
@@ -253,11 +253,11 @@ bus, and on the south edge its 16 sample bits and then 16 pass-through bits.
 Every bus runs from its lowest bit in the west, so ``dac_code[16i]`` of lane i
 is its westernmost code pin and the most significant bit ``dac_code[16i+15]``
 its easternmost. The 80 north pins of a column are spread evenly over the
-column (90.288 um wide in release 1.2.1) and the 64 south pins likewise, each
+column (90.72 um wide in release 2.0, 90.288 um in release 1.2.1) and the 64 south pins likewise, each
 centre snapped up to the M7 track grid (0.016 um plus a multiple of 0.064 um),
 so neighbours are 1.088 um or 1.152 um apart on the north edge and 1.408 um or
 1.472 um on the south. Every pin is drawn from the die edge inwards, and the
-die of release 1.2.1 is 395.712 um by 177.120 um. The serializer and the
+die of release 2.0 is 397.440 um by 179.010 um (395.712 um by 177.120 um in release 1.2.1). The serializer and the
 adjacent channel must place the pins that face these edges in the same order,
 on the same layer and at the same x centres, so that every connection runs
 straight across the boundary.
