@@ -30,7 +30,8 @@ def prove(folder, script):
 
 # Mutant 30 of the tile's draw holds 'bits[1] & bits[0]' at zero, so a Booth digit of value zero
 # (bits 111) is encoded as minus zero. Its row then holds one less and its negation bit, in the
-# next row, adds the one back, so the tree adds up the same total.
+# next row, adds the one back. Both rows belong to one branch, and all of a branch's rows go into
+# one of the two trees, so each tree adds up the same total.
 
 def held_correction(folder, old, new):
     text = (RTL / "oic_correction.sv").read_text()
@@ -41,6 +42,9 @@ def held_correction(folder, old, new):
 
 
 def booth_rows(folder, held, digit):
+    correction = (RTL / "oic_correction.sv").read_text()
+    assert "localparam int LOWER_ROWS = DIGITS * (BRANCHES / 2);" in correction
+    assert ".rows  (rows[LOWER_ROWS-1:0])," in correction and ".rows  (rows[ROWS-1:LOWER_ROWS])," in correction
     branches = package_constant("BRANCHES")
     digits = package_constant("STATE_WIDTH") // 2
     width = 30 if branches > 3 else 29

@@ -3,7 +3,7 @@
 module reset_xprop_tb;
 
   // clocks and minimum reset lengths (Escalante-OIC plan, Clocks, resets and modes)
-  localparam real CORE_PERIOD_NS = 0.8889;
+  localparam real CORE_PERIOD_NS = 0.8;
   localparam real REGISTER_PERIOD_NS = 4.0;
   localparam int CORE_RESET_CYCLES = 8;
   localparam int REGISTER_RESET_CYCLES = 4;

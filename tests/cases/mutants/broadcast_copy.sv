@@ -44,6 +44,8 @@ module broadcast_copy
     .access_wdata             (access_wdata),
     .access_done              (),
     .access_rdata             (),
+    .register_write           (),
+    .monitor_rdata            ('0),
     .pole_active              (pole_active),
     .pole_broadcast           (pole_broadcast),
     .switch_request           (),

@@ -6,8 +6,8 @@ from pathlib import Path
 
 import pytest
 
-ROOT = Path(__file__).resolve().parents[2]
-COPY = ROOT / "build" / "eco" / "limit_monitor"
+ROOT = Path(__file__).resolve().parents[1]
+RTL = ROOT / "rtl"
 CASES = ROOT / "tests" / "cases" / "limit_monitor"
 SBY = shutil.which("sby")
 YOSYS = shutil.which("yosys")
@@ -67,18 +67,22 @@ MUTANTS = {
 }
 
 MONITOR_RESET = "    .core_reset     (core_reset),\n    .dac_valid      (dac_valid),"
+REGISTER_WRITE = "  assign register_write = (state == EXECUTE) & access_valid & access_write;\n"
+ACCESS_MUTANTS = {
+    "write_one_edge_late": [
+        (REGISTER_WRITE, "  always_ff @(posedge clk_core) begin\n    register_write <= (state == EXECUTE) & access_valid & access_write;\n  end\n")],
+    "write_on_read": [
+        (REGISTER_WRITE, "  assign register_write = (state == EXECUTE) & access_valid;\n")],
+    "events_read_at_limit_events": [
+        ("end else if (access_addr == 16'h0002) begin", "end else if (access_addr[15:1] == 15'h0001) begin")],
+}
+
 TOP_MUTANTS = {
     "monitor_reset_unconnected": ("oic_top.sv", [
         (MONITOR_RESET, MONITOR_RESET.replace("(core_reset)", "(1'b0)"))]),
     "dac_valid_kept_in_reset": ("oic_egress.sv", [
         ("dac_valid <= 1'b0;", "dac_valid <= lane0_valid;")]),
 }
-
-
-@pytest.fixture
-def patched_rtl():
-    assert (COPY / "rtl" / MONITOR).is_file(), f"{COPY} holds no patched RTL, run make eco-copy first"
-    return COPY / "rtl"
 
 
 def mutate(folder, rtl, name, changes):
@@ -127,11 +131,11 @@ def prove_rule(folder, rtl, rule):
 
 
 def top_sources(rtl):
-    design = json.loads((COPY / "design.json").read_text())
+    design = json.loads((ROOT / "design.json").read_text())
     files = [Path(path).name for path in design["files"]]
-    assert MONITOR in files, "the patched design does not list the limit monitor"
+    assert MONITOR in files, "the design does not list the limit monitor"
     cut = [f"--blackboxed-module {Path(name).stem}" for name in files if Path(name).stem not in KEPT]
-    macros = [COPY / "tb" / "macros" / f"{macro}.sv" for macro in MACROS]
+    macros = [ROOT / "tb" / "macros" / f"{macro}.sv" for macro in MACROS]
     return files, cut, macros
 
 
@@ -146,32 +150,58 @@ def prove_top_reset(folder, rtl):
     return verdict, log
 
 
-def monitor_reset_cone(folder, rtl):
+# the pole registers' clock gates pass the clock, since the access proof reads none of them
+OPEN_GATE = """read_verilog <<EOT
+module ICGx1_ASAP7_75t_L (output GCLK, input CLK, input ENA, input SE);
+  assign GCLK = CLK;
+endmodule
+EOT
+"""
+
+
+def prove_access(folder, rtl):
+    script = (OPEN_GATE + "read_slang -I rtl rtl/oic_pkg.sv rtl/oic_clock_gate.sv rtl/oic_register_block.sv "
+              "limit_monitor_access.sv --top limit_monitor_access\nprep -flatten -top limit_monitor_access\n")
+    return run_sby(folder, "access", "depth 6", script, f"rtl/ {rtl}/\n{CASES}/limit_monitor_access.sv\n")
+
+
+def select_in_top(folder, rtl, name, checks):
     assert YOSYS, "yosys is not installed"
     files, cut, macros = top_sources(rtl)
-    sources = " ".join(str(rtl / name) for name in files)
-    script = CELL_STUB + f"""read_slang {' '.join(cut)} -I {rtl} {sources} {' '.join(str(m) for m in macros)} --top oic_top
-select -set reset_cone oic_top/w:u_limit_monitor.core_reset %ci*
-select -assert-none @reset_cone oic_top/w:rst_reg_n %i
-select -assert-count 1 @reset_cone oic_top/w:rst_core_n %i
-select -assert-count 2 @reset_cone oic_top/i:* %i
-"""
-    path = Path(folder) / "reset_cone.ys"
+    sources = " ".join(str(rtl / file) for file in files)
+    script = (CELL_STUB + f"read_slang {' '.join(cut)} -I {rtl} {sources} {' '.join(str(m) for m in macros)} "
+              f"--top oic_top\n{checks}")
+    path = Path(folder) / f"{name}.ys"
     path.write_text(script)
     result = subprocess.run([YOSYS, "-s", str(path)], cwd=folder, capture_output=True, text=True, timeout=300)
     return result.returncode, result.stdout[-3000:] + result.stderr
 
 
+def monitor_reset_cone(folder, rtl):
+    return select_in_top(folder, rtl, "reset_cone", """select -set reset_cone oic_top/w:u_limit_monitor.core_reset %ci*
+select -assert-none @reset_cone oic_top/w:rst_reg_n %i
+select -assert-count 1 @reset_cone oic_top/w:rst_core_n %i
+select -assert-count 2 @reset_cone oic_top/i:* %i
+""")
+
+
+# read_slang inlines the monitor, so its inputs must reach the ports through buffers alone
+def monitor_inputs(folder, rtl):
+    return select_in_top(folder, rtl, "monitor_inputs", """select -assert-count 1 oic_top/w:u_limit_monitor.dac_valid %ci*:+$buf[A,Y] oic_top/o:dac_valid %i
+select -assert-count 1 oic_top/w:u_limit_monitor.dac_corr %ci*:+$buf[A,Y] oic_top/o:dac_corr %i
+""")
+
+
 @pytest.mark.parametrize("rule", RULES)
-def test_rule_is_proved(tmp_path, patched_rtl, rule):
-    _, verdict, log = prove_rule(tmp_path, patched_rtl, rule)
+def test_rule_is_proved(tmp_path, rule):
+    _, verdict, log = prove_rule(tmp_path, RTL, rule)
     assert_proved(verdict, log)
 
 
 @pytest.mark.parametrize("mutant", MUTANTS)
-def test_rule_fails_on_its_mutant(tmp_path, patched_rtl, mutant):
+def test_rule_fails_on_its_mutant(tmp_path, mutant):
     rule, name, changes = MUTANTS[mutant]
-    rtl = mutate(tmp_path, patched_rtl, name, changes)
+    rtl = mutate(tmp_path, RTL, name, changes)
     run, verdict, log = prove_rule(tmp_path, rtl, rule)
     assert_counterexample(tmp_path, run, verdict, log)
 
@@ -180,29 +210,61 @@ def test_rule_fails_on_its_mutant(tmp_path, patched_rtl, mutant):
 # leaves every output of the other units free, the tiles' corrections and the register block's
 # writes included. A core reset lasts at least two cycles there, against a specified minimum of
 # eight.
-def test_core_reset_clears_through_the_top(tmp_path, patched_rtl):
-    verdict, log = prove_top_reset(tmp_path, patched_rtl)
+def test_core_reset_clears_through_the_top(tmp_path):
+    verdict, log = prove_top_reset(tmp_path, RTL)
     assert_proved(verdict, log)
 
 
 @pytest.mark.parametrize("mutant", TOP_MUTANTS)
-def test_core_reset_fails_on_its_mutant(tmp_path, patched_rtl, mutant):
+def test_core_reset_fails_on_its_mutant(tmp_path, mutant):
     name, changes = TOP_MUTANTS[mutant]
-    rtl = mutate(tmp_path, patched_rtl, name, changes)
+    rtl = mutate(tmp_path, RTL, name, changes)
     verdict, log = prove_top_reset(tmp_path, rtl)
     assert_counterexample(tmp_path, "top_reset", verdict, log)
 
 
+# The rules above take register_write as the cycle in which the access is performed. This proof
+# holds the register block to that, with the access kept stable as the bridge keeps it.
+def test_access_reaches_the_monitor_in_its_cycle(tmp_path):
+    verdict, log = prove_access(tmp_path, RTL)
+    assert_proved(verdict, log)
+
+
+@pytest.mark.parametrize("mutant", ACCESS_MUTANTS)
+def test_access_fails_on_its_mutant(tmp_path, mutant):
+    rtl = mutate(tmp_path, RTL, "oic_register_block.sv", ACCESS_MUTANTS[mutant])
+    verdict, log = prove_access(tmp_path, rtl)
+    assert_counterexample(tmp_path, "access", verdict, log)
+
+
 # rst_reg_n is shown only to stay out of the monitor's reset. Its effect on accesses through the
 # bridge and the register block is left to the testbench.
-def test_only_the_core_reset_reaches_the_monitor(tmp_path, patched_rtl):
-    returncode, log = monitor_reset_cone(tmp_path, patched_rtl)
+def test_only_the_core_reset_reaches_the_monitor(tmp_path):
+    returncode, log = monitor_reset_cone(tmp_path, RTL)
     assert returncode == 0, log
 
 
-def test_register_reset_on_the_monitor_is_found(tmp_path, patched_rtl):
-    rtl = mutate(tmp_path, patched_rtl, "oic_top.sv",
+def test_register_reset_on_the_monitor_is_found(tmp_path):
+    rtl = mutate(tmp_path, RTL, "oic_top.sv",
                  [(MONITOR_RESET, MONITOR_RESET.replace("(core_reset)", "(core_reset | ~rst_reg_n)"))])
     returncode, log = monitor_reset_cone(tmp_path, rtl)
     assert returncode != 0
     assert "Assertion failed: selection is not empty" in log, log
+
+
+# HIT_TIMING counts the edge e at the monitor's inputs, so they must be the DAC output ports and
+# not a copy of them.
+def test_monitor_reads_the_dac_ports(tmp_path):
+    returncode, log = monitor_inputs(tmp_path, RTL)
+    assert returncode == 0, log
+
+
+@pytest.mark.parametrize("port, width", [("dac_valid", "1"), ("dac_corr", "CORR_WIDTH*LANES")])
+def test_late_copy_of_a_dac_port_is_found(tmp_path, port, width):
+    rtl = mutate(tmp_path, RTL, "oic_top.sv", [
+        ("  // limit monitor\n", f"  logic [{width}-1:0] late_copy;\n\n  always_ff @(posedge clk_core) begin\n"
+         f"    late_copy <= {port};\n  end\n\n  // limit monitor\n"),
+        (f"    .{port:<15}({port}),\n", f"    .{port:<15}(late_copy),\n")])
+    returncode, log = monitor_inputs(tmp_path, rtl)
+    assert returncode != 0
+    assert f"Assertion failed: selection contains 0 elements instead of the asserted 1: oic_top/w:u_limit_monitor.{port}" in log, log
