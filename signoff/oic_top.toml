@@ -144,3 +144,10 @@ name = ["reg_*"]
 modes = ["shift"]
 input_ns = [0.0, 1.8]
 output_ns = [0.0, 1.8]
+
+# At 800 ps no locked run sees bit 118 of the block state's snapshot of partial sums held at
+# zero; the held update with seed 3 does, and passes on the unchanged design.
+[[extra_bench]]
+top = "oic_tb"
+files = ["tb/oic_tb_model.sv", "tb/oic_tb.sv"]
+plusargs = ["+test=update_held +seed=3"]
