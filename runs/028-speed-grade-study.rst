@@ -25,7 +25,8 @@ path groups (``study/path_groups.tcl``) after placement and global route. The ti
 slow and fast timing views are written from its global route, and the top reads them. Flat
 timing reads both netlists with the parasitics that each level's global routes give, eight copies
 of the tile under the top, at SS for setup and FF for hold, with the top's copied constraints in
-functional mode. ``make study-tile`` and ``make study-top`` stop after one level.
+functional mode. ``make study-tile`` and ``make study-top`` stop after one level. The study's targets,
+patches and scripts left the main line with release 2.0, and build from commit ``5c14f9b``.
 
 A path group takes every endpoint once, under the group of its worst path. The groups are:
 inside the tile (by the unit of the endpoint), the chain (tile to tile, through the hop, and
@@ -325,7 +326,7 @@ The top's own logic meets 800 ps as it is. Run 54 read +14.5 ps at global route,
 The upper row of tiles stood 6 to 42 nm above the core in runs 54, 57, 59, 62, 64, 70 and 72
 (the placed check's ``macros: 19 checked, illegal (4 failed)``), whose tiles are two or more rows
 taller than the release's, and within it in runs 55 and 65. The cause in the floorplan scripts
-was not traced. The study records the check and goes
+was not traced here; record *Release 2.0 first full pass* traces and fixes it. The study records the check and goes
 on, since the overhang leaves the top's timing as it is.
 
 Flat timing at 800 ps

@@ -862,6 +862,56 @@ its cell count where the stage gave no area.
      - \-
      - \-
      - `027-release-1.2.1.rst`_
+   * - 83
+     - tile, 800 ps, 60%, placer seed 1
+     - routed, GDS, sign-off FAIL on record alone
+     - +14.9
+     - 0
+     - +8.8
+     - 0
+     - 0
+     - 2,014.4
+     - `029-release-2.0-first-pass.rst`_
+   * - 84
+     - tile, 800 ps, 60%, placer seed 2
+     - routed, flow's extraction
+     - +9.1
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - 2,034
+     - `029-release-2.0-first-pass.rst`_
+   * - 85
+     - tile, 800 ps, 60%, placer seed 3
+     - routed, flow's extraction
+     - +4.0
+     - 0
+     - +9.5
+     - 0
+     - 0
+     - 2,021
+     - `029-release-2.0-first-pass.rst`_
+   * - 86
+     - top, 800 ps
+     - placement, stopped by the placed check (upper tile row 6 nm above the core)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - `029-release-2.0-first-pass.rst`_
+   * - 87
+     - top, 800 ps, tiles of run 83
+     - routed, GDS, sign-off FAIL on record and levels alone
+     - +17.4
+     - 0
+     - +3.8
+     - 0
+     - 0
+     - 5,810.7
+     - `029-release-2.0-first-pass.rst`_
 
 .. _001-trial-synthesis.rst: 001-trial-synthesis.rst
 .. _002-first-placement.rst: 002-first-placement.rst
@@ -891,3 +941,4 @@ its cell count where the stage gave no area.
 .. _026-limit-monitor-proofs.rst: 026-limit-monitor-proofs.rst
 .. _027-release-1.2.1.rst: 027-release-1.2.1.rst
 .. _028-speed-grade-study.rst: 028-speed-grade-study.rst
+.. _029-release-2.0-first-pass.rst: 029-release-2.0-first-pass.rst

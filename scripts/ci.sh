@@ -25,6 +25,39 @@ step() {
   fi
 }
 
+# A step in the background keeps its verdict in a file, which the end of the script counts.
+background_step() {
+  local name=$1
+  shift
+  (
+    started=$SECONDS
+    if "$@" > "$log_dir/$name.log" 2>&1; then
+      echo "passed $((SECONDS - started))" > "$log_dir/$name.status"
+    else
+      echo "failed $((SECONDS - started))" > "$log_dir/$name.status"
+    fi
+  ) &
+  background_names+=("$name")
+}
+background_names=()
+
+collect_background() {
+  wait
+  local name verdict seconds
+  for name in "${background_names[@]}"; do
+    read -r verdict seconds < "$log_dir/$name.status" || verdict=missing
+    if [[ $verdict == passed ]]; then
+      passed=$((passed + 1))
+      echo "ci: $name passed ($seconds s, in the background)"
+    else
+      failed=$((failed + 1))
+      failures+=("$name")
+      echo "ci: $name FAILED (in the background), last lines of $log_dir/$name.log:"
+      tail -25 "$log_dir/$name.log" | sed 's/^/    /'
+    fi
+  done
+}
+
 # a partial run gives PARTIAL at best, which exits 0 like OPEN
 signoff_step() {
   local config=$1
@@ -38,9 +71,10 @@ signoff_step() {
 # tests/eco belongs to make test-eco, which needs a routed tile.
 step model_tests python3 -m pytest -q tests --ignore=tests/eco --deselect tests/test_handoff.py::test_interface_table_matches_pin_order
 
-# function at both levels
-step signoff_top_function signoff_step signoff/oic_top.toml build/ci/signoff_top --only lock,design,bench,coverage,mutants
-step signoff_tile_function signoff_step signoff/oic_tile.toml build/ci/signoff_tile --only lock,design,bench,coverage,mutants
+# Function at both levels, with coverage and mutants. They need only the sources, so they run
+# beside the layout steps to keep CI near 20 minutes.
+background_step signoff_top_function signoff_step signoff/oic_top.toml build/ci/signoff_top --only lock,design,bench,coverage,mutants
+background_step signoff_tile_function signoff_step signoff/oic_tile.toml build/ci/signoff_tile --only lock,design,bench,coverage,mutants
 
 # synthesis and placement of both levels
 step layout_placed make place-tile views-tile place-top
@@ -62,6 +96,8 @@ step equivalence_tile make eq-oic_tile-placed
 # constraints, exceptions and taps of each level before routing
 step early_tile signoff_step signoff/oic_tile.toml build/ci/early_tile --early build/oic_tile/flow/results/asap7/oic_tile/base/3_place.def
 step early_top signoff_step signoff/oic_top.toml build/ci/early_top --early build/oic_top/flow/results/asap7/oic_top/base/3_place.def
+
+collect_background
 
 if ((failed > 0)); then
   echo "ci: failed steps: ${failures[*]}"
