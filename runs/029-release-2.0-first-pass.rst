@@ -303,9 +303,30 @@ which now runs beside the locked bench; the top's 29 of 30 comes from run 87, be
 The limit monitor's rule proofs run on the top's RTL in CI, 28 tests, each rule also failing on a
 copy with it reversed.
 
+A probe beyond sign-off's runs found the locked bench failing on the unchanged design when its
+held update runs with seed 2 at 800 ps::
+
+    BENCH FAIL cycle 12824: COEF_LO 61 during the update: ff7ff269
+
+The same run passes at 888.9 ps. At 800 ps 8 of 40 seeds fail, and none of seeds 1 to 12 with
+the register clock at 3.98 or 4.02 ns. On an instrumented copy of the bench and RTL, outside the repository, every
+register read of the master copy in these runs (70 each) returned the word that the master copy
+held in the cycle its read was granted, one cycle before the data came back, as the interface
+document states (Requests that meet). ``ff7ff269`` is the low half of the update's write 538 to
+word 61, which the master copy held when the read was granted at edge 12789. The update wrote the
+next version at edge 12790, lane 0 read that version at edge 12792, and the bench's coefficient
+model then retired the older one, 27 cycles before it checked the read against the versions
+left. The model therefore omits a version that stood when the read was requested and was
+retired while the read was in flight. Keeping the versions that stand at the request, and
+accepting a match in either list, makes the eight failing seeds pass, keeps seeds 1 to 8 of both
+update runs passing at both periods, and still fails a design whose read data is altered. The bench is locked, so that change waits for its next lock and the seed stays
+out of the runs.
+
 Not run or open
 ---------------
 
+The bench's model omits a read version in the held update at 800 ps, as above, and no sign-off run
+uses the seeds that show it.
 Sign-off's ``record`` check fails at both levels until the figures of this pass are recorded,
 and ``levels`` at the top with it. The hold margins were not measured again at 800 ps for this
 pass. The SRAM paths, power and drop rest on the generated slow and fast views and are
