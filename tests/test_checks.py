@@ -295,3 +295,153 @@ def test_vt_share_truncated_def_fails(tmp_path):
     assert result.returncode == 1
     assert "13 components read of 14" in result.stdout
 
+
+# change of hold slack per endpoint, and the hold margin it gives
+
+HOLD_HEADER = "endpoint\tcheck\tslack_ps\tstartpoint\tcopy\n"
+
+
+def hold_table(folder, name, rows):
+    path = Path(folder) / name
+    path.write_text(HOLD_HEADER + "".join("\t".join(map(str, row)) + "\n" for row in rows))
+    return path
+
+
+def hold_tables(folder):
+    repair = hold_table(folder, "repair.tsv", [("a/D", "hold", 12.0, "b/QN", "-"), ("c/D", "hold", 15.0, "in", "-"),
+                                               ("e/D", "hold", 80.0, "f/QN", "-")])
+    signoff = hold_table(folder, "signoff.tsv", [("a/D", "hold", 9.5, "b/QN", "-"), ("c/D", "hold", 16.0, "in", "-"),
+                                                 ("e/D", "hold", 25.0, "f/QN", "-")])
+    alone = hold_table(folder, "alone.tsv", [("a/D", "hold", 10.0, "b/QN", "-"), ("c/D", "hold", 16.0, "in", "-")])
+    flat = hold_table(folder, "flat.tsv", [("u_lane0/a/D", "hold", 9.8, "u_lane0/b/QN", "u_lane0"),
+                                           ("u_lane1/a/D", "hold", 9.6, "u_lane1/b/QN", "u_lane1"),
+                                           ("u_lane0/c/D", "hold", 60.0, "spine/QN", "u_lane0"),
+                                           ("spine/D", "hold", 30.0, "top/QN", "-")])
+    return repair, signoff, alone, flat
+
+
+def hold_differences(repair, signoff, alone, flat, margin=10):
+    return script("hold_differences.py", "--level", "lane", "--corner", "ff", "--margin", margin, "--window", 20,
+                  "--repair", repair, "--signoff", signoff, "--alone", alone, "--flat", flat, "--part", "block")
+
+
+def test_hold_differences_give_a_margin(tmp_path):
+    result = hold_differences(*hold_tables(tmp_path))
+    assert result.returncode == 0, result.stdout
+    assert "3 endpoints in both, 0 only before, 0 only after; 2 at or under 30 ps before" in result.stdout
+    assert "1 endpoints more than 30 ps before end under it, worst -55.00 ps (80.0 to 25.0 ps) at e/D" in result.stdout
+    assert "-2.50 ps    12.0 to    9.5 ps  a/D" in result.stdout
+    assert "-0.40 ps    10.0 to    9.6 ps  a/D in u_lane1" in result.stdout
+    assert "lane hold margin from the differences at ff: 2.50 + 0.40 = 2.90 ps, so 3 ps" in result.stdout
+
+
+def test_hold_differences_damaged_table_fails(tmp_path):
+    repair, signoff, alone, flat = hold_tables(tmp_path)
+    damaged = edited(signoff, tmp_path, "\t9.5\t", "\t\t", name="damaged.tsv")
+    result = hold_differences(repair, damaged, alone, flat)
+    assert result.returncode == 1
+    assert "damaged.tsv line 2 has no slack" in result.stdout
+
+
+def test_hold_differences_missing_table_fails(tmp_path):
+    repair, signoff, alone, flat = hold_tables(tmp_path)
+    result = hold_differences(repair, signoff, alone, tmp_path / "missing.tsv")
+    assert result.returncode == 1
+    assert "missing.tsv is missing" in result.stdout
+
+
+def test_hold_differences_without_endpoints_near_the_margin_fail(tmp_path):
+    result = hold_differences(*hold_tables(tmp_path), margin=-20)
+    assert result.returncode == 1
+    assert "no endpoint near the margin, so no figure" in result.stdout
+    assert "FAIL hold differences: lane at ff gives no margin" in result.stdout
+
+
+# Every loaded net of the small top and block, driver first, for parasitics that annotate them all;
+# a name without a colon is a port.
+HOLD_LANE_NETS = {
+    "clk_core": "clk_core clock_root:A",
+    "clock_leaf": "clock_root:Y code_register:CLK chain_register0:CLK chain_register1:CLK",
+    "lane_code": "lane_code code_register:D",
+    "lane_out_code": "code_register:QN lane_out_code",
+    "chain_in_ps[0]": "chain_in_ps[0] chain_sum:A",
+    "chain_in_ps[1]": "chain_in_ps[1] chain_sum:B chain_register1:D",
+    "sum": "chain_sum:Y chain_register0:D",
+    "chain_out_ps[0]": "chain_register0:QN chain_out_ps[0]",
+    "chain_out_ps[1]": "chain_register1:QN chain_out_ps[1]",
+}
+HOLD_TOP_NETS = {
+    "clk_core": "clk_core clock_spine:A",
+    "spine_clock": "clock_spine:Y clock_lane3:A clock_lane4:A clock_spine_leaf:A clock_late1:A",
+    "spine_leaf": "clock_spine_leaf:Y clock_spine_registers:A",
+    "spine_registers": "clock_spine_registers:Y input_register:CLK hop_register1_0:CLK hop_register1_1:CLK "
+                       "hop_register2_0:CLK hop_register2_1:CLK output_register3:CLK output_register4:CLK",
+    "lane3_clock": "clock_lane3:Y u_lane3:clk_core",
+    "lane4_clock": "clock_lane4:Y u_lane4:clk_core",
+    "late_clock1": "clock_late1:Y clock_late2:A",
+    "late_clock2": "clock_late2:Y clock_late3:A",
+    "late_clock3": "clock_late3:Y clock_late4:A",
+    "code_in": "code_in input_register:D",
+    "code": "input_register:QN u_lane3:lane_code u_lane3:chain_in_ps[0] u_lane3:chain_in_ps[1] u_lane4:lane_code",
+    "out3": "u_lane3:lane_out_code output_register3:D",
+    "out4": "u_lane4:lane_out_code output_register4:D",
+    "hop_in[0]": "u_lane3:chain_out_ps[0] hop_register1_0:D",
+    "hop_in[1]": "u_lane3:chain_out_ps[1] hop_register1_1:D",
+    "hop_middle[0]": "hop_register1_0:QN hop_register2_0:D",
+    "hop_middle[1]": "hop_register1_1:QN hop_register2_1:D",
+    "hop_out[0]": "hop_register2_0:QN u_lane4:chain_in_ps[0]",
+    "hop_out[1]": "hop_register2_1:QN u_lane4:chain_in_ps[1]",
+    "code_out[0]": "output_register3:QN code_out[0]",
+    "code_out[1]": "output_register4:QN code_out[1]",
+    "chain_out[0]": "u_lane4:chain_out_ps[0] chain_out[0]",
+    "chain_out[1]": "u_lane4:chain_out_ps[1] chain_out[1]",
+}
+
+
+def lumped_spef(path, design, nets):
+    header = (CASES / "lane_small.spef").read_text().split("*D_NET")[0].replace('"lane_small"', f'"{design}"')
+    lines = [header]
+    for net, pins in nets.items():
+        pins = pins.split()
+        lines += [f"*D_NET {net} 1.0", "*CONN"]
+        for index, pin in enumerate(pins):
+            if ":" in pin:
+                lines.append(f"*I {pin} {'O' if index == 0 else 'I'}")
+            else:
+                lines.append(f"*P {pin} {'I' if index == 0 else 'O'}")
+        lines += ["*CAP", f"1 {pins[0]} 1.0", "*RES"]
+        lines += [f"{index} {pins[0]} {pin} 0.01" for index, pin in enumerate(pins[1:], start=1)]
+        lines += ["*END", ""]
+    path.write_text("\n".join(lines))
+    return path
+
+
+def hold_flat_view(folder, block_spef=None):
+    folder = Path(folder)
+    top_spef = lumped_spef(folder / "top.spef", "flat_small", HOLD_TOP_NETS)
+    block_spef = block_spef or lumped_spef(folder / "lane.spef", "lane_small", HOLD_LANE_NETS)
+    libraries = " ".join(str(NLDM / name) for name in ["asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz",
+                                                        "asap7sc7p5t_SIMPLE_RVT_SS_nldm_211120.lib.gz",
+                                                        "asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib"])
+    environment = dict(os.environ, HOLD_VIEW="flat", HOLD_CORNER="ss", HOLD_ENDPOINTS=str(folder / "flat.tsv"),
+                       SIGNOFF_MODE="func", FLAT_LIBS=libraries, FLAT_TOP="flat_small", FLAT_BLOCK="lane_small",
+                       FLAT_TOP_NETLIST=str(CASES / "flat_small.v"), FLAT_BLOCK_NETLIST=str(CASES / "flat_small.v"),
+                       FLAT_TOP_SPEF=str(top_spef), FLAT_BLOCK_SPEF=str(block_spef), FLAT_SDC=str(CASES / "flat_small.sdc"))
+    return subprocess.run(["sta", "-exit", "-no_init", "-threads", "1", str(ROOT / "scripts" / "hold_differences.tcl")],
+                          env=environment, capture_output=True, text=True)
+
+
+def test_hold_table_of_flat_timing(tmp_path):
+    result = hold_flat_view(tmp_path)
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert "hold endpoints flat ss:" in result.stdout
+    rows = [line.split("\t") for line in (tmp_path / "flat.tsv").read_text().splitlines()[1:]]
+    assert {row[4] for row in rows} >= {"u_lane3", "u_lane4", "-"}
+    assert all(row[0].startswith(row[4] + "/") for row in rows if row[4] != "-")
+
+
+def test_hold_table_with_parasitics_of_the_clock_alone_fails(tmp_path):
+    result = hold_flat_view(tmp_path, block_spef=CASES / "lane_small.spef")
+    assert result.returncode != 0
+    assert "drivers have no parasitics" in result.stdout
+    assert not (tmp_path / "flat.tsv").exists()
