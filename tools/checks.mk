@@ -227,3 +227,51 @@ $(CHECKS)/cell_classes/%.tsv: check-placed-inputs scripts/cell_classes.tcl
 	test -f $@ -a $@ -nt $(call cell_class_db,$*) -a $@ -nt scripts/cell_classes.tcl || { \
 	CLASSES_DB=$(call cell_class_db,$*) CLASSES_DUMP=$@ laypnr -exit -no_init -threads $(CELL_CLASS_THREADS) \
 	    scripts/cell_classes.tcl > $(basename $@).log 2>&1 || { tail -5 $(basename $@).log; exit 1; }; }
+
+# change of hold slack per endpoint from each level's last hold repair, the global route estimate,
+# to sign-off's timing and to flat timing, and the hold margin that it gives
+HOLD_CHECKS = $(CHECKS)/hold
+HOLD_WINDOW ?= 20
+HOLD_SIGNOFF ?= build/signoff
+hold_level = $(word 1,$(subst -, ,$*))
+hold_corner = $(word 2,$(subst -, ,$*))
+hold_margin = $(shell sed -n 's/^export HOLD_SLACK_MARGIN = //p' flow/$(1)/config.mk)
+hold_upper = $(if $(filter ff,$(1)),FF,SS)
+hold_views = $(if $(filter $(CHECK_TOP),$(2)),build/$(CHECK_BLOCK)/views/$(CHECK_BLOCK)_$(1).lib)
+# the flow times with the kit's own sequential Liberty, sign-off and flat timing with the run-time copies
+hold_flow_libs = $(subst $(CHECKS)/liberty/,$(CHECK_NLDM)/,$(call check_libs,$(call hold_upper,$(1)),$(1))) $(call hold_views,$(1),$(2))
+hold_signoff_libs = $(call check_libs,$(call hold_upper,$(1)),$(1)) $(call hold_views,$(1),$(2))
+hold_part = $(if $(filter $(CHECK_TOP),$(1)),top,block)
+
+.PHONY: check-hold-margin
+check-hold-margin: $(foreach level,$(CHECK_LEVELS),$(foreach corner,$(FLAT_CORNERS),check-hold-margin-$(level)-$(corner)))
+
+$(HOLD_CHECKS)/flat-%.tsv: $$(call check_own,$$(FLAT_INPUTS) $$(FLAT_LIBS_$$*))
+	@$(call check_require,$(FLAT_INPUTS))
+	mkdir -p $(HOLD_CHECKS)
+	$(call flat_environment,$*) SIGNOFF_MODE=func HOLD_VIEW=flat HOLD_CORNER=$* HOLD_ENDPOINTS=$@ \
+	    sta -exit -no_init -threads $(CHECK_THREADS) scripts/hold_differences.tcl > $(HOLD_CHECKS)/flat-$*.log 2>&1 \
+	    || { tail -3 $(HOLD_CHECKS)/flat-$*.log; exit 1; }
+
+check-hold-margin-%: $$(HOLD_CHECKS)/flat-$$(hold_corner).tsv $$(call check_libs,$$(call hold_upper,$$(hold_corner)),$$(hold_corner))
+	@$(call check_require,$(call check_results,$(hold_level))/5_1_grt.odb $(call check_def,$(hold_level)) \
+	    $(call check_spef,$(hold_level)) $(HOLD_SIGNOFF)/$(hold_level)/parasitics/$(call hold_upper,$(hold_corner)).spef)
+	HOLD_VIEW=estimate HOLD_CORNER=$(if $(filter ff,$(hold_corner)),fast,slow) HOLD_SCENES="slow fast" \
+	    HOLD_LIBS_slow="$(call hold_flow_libs,ss,$(hold_level))" HOLD_LIBS_fast="$(call hold_flow_libs,ff,$(hold_level))" \
+	    HOLD_DB=$(call check_results,$(hold_level))/5_1_grt.odb HOLD_SDC=$(call check_results,$(hold_level))/5_1_grt.sdc \
+	    HOLD_RC=$(CHECK_PLATFORM)/setRC.tcl HOLD_ENDPOINTS=$(HOLD_CHECKS)/$*-repair.tsv \
+	    laypnr -exit -no_init -threads $(CHECK_THREADS) scripts/hold_differences.tcl > $(HOLD_CHECKS)/$*-repair.log 2>&1 \
+	    || { tail -3 $(HOLD_CHECKS)/$*-repair.log; exit 1; }
+	for parasitics in signoff alone; do \
+	    spef=$(call check_spef,$(hold_level)); \
+	    test $$parasitics = alone || spef=$(HOLD_SIGNOFF)/$(hold_level)/parasitics/$(call hold_upper,$(hold_corner)).spef; \
+	    HOLD_VIEW=routed HOLD_CORNER=$(hold_corner) SIGNOFF_MODE=func HOLD_LIBS="$(call hold_signoff_libs,$(hold_corner),$(hold_level))" \
+	    HOLD_DEF=$(call check_def,$(hold_level)) HOLD_LEFS="$(CHECK_LEFS) $(CHECK_LEFS_$(hold_level))" HOLD_SPEF=$$spef \
+	    HOLD_SDC=constraints/$(hold_level).sdc HOLD_ENDPOINTS=$(HOLD_CHECKS)/$*-$$parasitics.tsv \
+	    openroad -exit -no_init -threads $(CHECK_THREADS) scripts/hold_differences.tcl > $(HOLD_CHECKS)/$*-$$parasitics.log 2>&1 \
+	    || { tail -3 $(HOLD_CHECKS)/$*-$$parasitics.log; exit 1; }; done
+	$(PYTHON) scripts/hold_differences.py --level $(hold_level) --corner $(hold_corner) \
+	    --margin $(call hold_margin,$(hold_level)) --window $(HOLD_WINDOW) \
+	    --repair $(HOLD_CHECKS)/$*-repair.tsv --signoff $(HOLD_CHECKS)/$*-signoff.tsv --alone $(HOLD_CHECKS)/$*-alone.tsv \
+	    --flat $(HOLD_CHECKS)/flat-$(hold_corner).tsv --part $(call hold_part,$(hold_level)) --changes $(HOLD_CHECKS) \
+	    > $(HOLD_CHECKS)/$*.txt; status=$$?; cat $(HOLD_CHECKS)/$*.txt; exit $$status
