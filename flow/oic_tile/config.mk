@@ -47,9 +47,10 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS_DIR)/clock_tree_repair.tcl
 export LEVEL_SDC = $(SDC_FILE)
 
-# Hold is repaired with a margin: the largest loss of hold slack at FF that release 1.1's tile
-# showed from the repair's last estimate, at global route, to sign-off (9.6 ps), and from the tile
-# alone to flat timing (0.05 ps), rounded up.
+# Hold is repaired with a margin: the largest loss of hold slack at FF from the repair's last
+# estimate, at global route, to sign-off, over the ends near the margin, and from the tile alone to
+# flat timing. Release 1.1's tile lost 9.6 and 0.05 ps, the first tile at 800 ps 8.75 and 0.01 ps
+# (make check-hold-margin); the larger, rounded up, is kept.
 export SETUP_SLACK_MARGIN = 10
 export HOLD_SLACK_MARGIN = 10
 

@@ -84,11 +84,13 @@ export SETUP_SLACK_MARGIN = 5
 # Hold is repaired once, at global route, where the clock's routes are known. The tree's estimate
 # draws the clock wires without their routes, and the global routes brought the registers' clock
 # 8 ps later on average and up to 19 ps, so hold repaired after the tree was partly wasted and
-# partly undone. The margin covers what release 1.0 measured between the steps: the routed hold
-# slack read 0.7 ps below global route's, and sign-off's 0.1 ps below the flow's. The ECO stage
-# pads the ends that still miss after routing.
+# partly undone. The margin is the largest loss of hold slack at FF from global route to sign-off
+# over the ends near the margin (19.05 ps on the first top at 800 ps, make check-hold-margin),
+# rounded up; flat timing lost nothing more. The loss is on the inputs, whose wire from the pin to
+# its port buffer the global routes' estimate reads about 20 ps slower than the extraction.
+# The ECO stage pads the ends that still miss after routing.
 export CTS_HOLD_REPAIR = 0
-export HOLD_SLACK_MARGIN = 3
+export HOLD_SLACK_MARGIN = 20
 
 # finishing: the tile's layout goes into the top's GDS, and M8 and M9 get a resistance for the
 # drop analysis
