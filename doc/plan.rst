@@ -942,6 +942,29 @@ RTL freeze is recorded in the run record *Release 2.0 first full pass* and
 locked as the goals. Later RTL changes need a reason from a report, a review
 or a failing test.
 
+.. list-table:: Outline at the RTL freeze of release 2.0
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Tile
+     - Top
+   * - Die
+     - 90.72 x 35.64 um
+     - 397.44 x 179.01 um
+   * - Die area
+     - 3,233.3 um²
+     - 71,146 um²
+   * - Aspect ratio
+     - 2.55:1
+     - 2.22:1
+   * - Core
+     - 88.56 x 33.48 um, sized for 60%
+     - 393.12 x 174.65 um, sized for 52%
+   * - Spine, channels
+     -
+     - 103.41 um, 6.05 um
+
 Release 1.2.1 keeps the outline below, derived from the RTL frozen at commit
 ``65fe284``. Its synthesis gave 9,837 tile cells and 28,765 cells of the top's
 own logic, with 2,092 and 7,130 flops.
@@ -1096,9 +1119,10 @@ the tile read -0.3 ps at global route when started at 60% (one run) and +0.2 to
 23 to 29% SLVT (record *Speed grade at 1.25 GHz*). The tile of release 1.2
 went from +7.5 ps at global route to +22.0 ps at sign-off, so a sign-off
 margin near 2% of the period is expected, against 2.5 to 2.8% in release 1.2.
-No tile has been routed at 800 ps. The first full pass routes and extracts
-the tile at 60% with three placer seeds and reports the chain stage by path
-group (record *Release 2.0 first full pass*).
+The first full pass routed and extracted the tile at 60% with three placer
+seeds. The chain stage met 800 ps in each (+8.4, +11.0 and +8.4 ps in the
+flow's extraction), and sign-off read the tile at +14.9 ps (record *Release
+2.0 first full pass*).
 
 The hop stays one cycle, because splitting it would move every chain position,
 deepen the skew and partial-sum lines and change the latency that the
@@ -1164,35 +1188,53 @@ Hold margins
 
 Each level repairs hold to a margin above zero, because sign-off times the
 routed and extracted layout later and reads some endpoints worse than the
-repair's last estimate. Each margin is derived from the differences measured
-between the repair's timing and sign-off's.
+repair's last estimate. Each margin is the largest loss of hold slack from the
+repair's last estimate to sign-off at the binding corner, over the endpoints
+that the repair left within 20 ps of its margin, plus the largest loss from the
+level alone to flat timing, rounded up to a whole picosecond.
+``make check-hold-margin`` measures both endpoint by endpoint on a built
+layout.
 
-The tile repairs hold after the clock tree and at global route with a margin
-of 10 ps. On the tile of release 1.1, over the endpoints near the margin, the
-largest loss of hold slack from global route to sign-off at FF, the binding
-corner, was 9.6 ps, and the largest loss from the tile alone to flat timing
-was 0.05 ps. Their sum, rounded up, is 10 ps (record *Port buffers of the top
-and hold margin of the tile in release 1.1*). The largest loss is on a path
-from a tile input, whose minimum input delay the flow and sign-off count from
-different reference registers. Between the tile's own registers the loss was
-at most 4.4 ps. The figures rest on one layout.
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
 
-The top repairs hold once, at global route, with a margin of 3 ps. Release 1.0
-measured its routed hold slack 0.7 ps below that of global route and
-sign-off's 0.1 ps below the routed flow's, and flat timing read the top's own
-hold no worse than the top alone (record *Trials on the top's added cells*,
-Hold). Release 1.1 took this margin, which left +5.3 ps at FF at sign-off
-(record *Release 1.1*). The ECO stage pads any endpoint that still misses
-after routing.
+   * - Level, layout
+     - Repair to sign-off, FF
+     - Alone to flat, FF
+     - Margin
+   * - Tile, release 1.1
+     - 9.6 ps
+     - 0.05 ps
+     - 10 ps
+   * - Tile, first pass at 800 ps
+     - 8.75 ps
+     - 0.01 ps
+     - 9 ps
+   * - Top, first pass at 800 ps
+     - 19.05 ps
+     - 0.00 ps
+     - 20 ps
 
-The top's margin does not cover its inputs in flat timing. The top's sign-off
-counts its input budgets from the mean clock arrival at its own registers,
-whereas flat timing counts them from the mean over every register of the
-block, the tiles' included, so the two read different hold slack at the same
-input. In the speed-grade study flat hold at SS read -4.7, -1.8 and -0.5 ps at
-global route in three runs, in the last two on inputs of the top (a sample
-input and the observation valid). Hold at the top's inputs must pass both in
-the top's sign-off and in flat timing at SS and FF (Design review, G5).
+The tile repairs hold after the clock tree and at global route and keeps its
+margin of 10 ps, the larger of its two measured layouts. The top repairs hold
+once, at global route, where the clock's routes are known. Its margin was 3 ps
+from release 1.0's measurements until the first pass at 800 ps, which lost up
+to 19.05 ps between global route and sign-off (record *Release 2.0 first full
+pass*), so it is 20 ps from then on. At both levels the largest losses are on
+input paths: the global routes' estimate reads the wire from an input pin to
+its port buffer about 10 ps (tile) and 20 ps (top) slower than the extraction,
+so the repair sees more hold slack there than sign-off does. On paths from
+registers and macros the losses were 3.2 ps in the tile and 10.0 ps at the
+top. SS does not bind at either level. The ECO stage pads any endpoint that
+still misses after routing.
+
+Hold at the top's inputs must pass both in the top's sign-off and in flat
+timing at SS and FF (Design review, G5). The top's sign-off counts its input
+budgets from the mean clock arrival at its own registers, whereas flat timing
+counts them from the mean over every register of the block, the tiles'
+included. In the first pass the two read +3.8 and +2.5 ps at FF on the same
+sample input.
 
 Other paths
 -----------
