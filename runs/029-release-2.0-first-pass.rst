@@ -1,10 +1,11 @@
 Release 2.0 first full pass
 ===========================
 
-Release 2.0 implements the block again with ``clk_core`` at 800 ps. Runs 83 to 87 took both
+Release 2.0 implements the block again with ``clk_core`` at 800 ps. Runs 83 to 88 took both
 levels from the new RTL through synthesis, placement, clock trees, routing, the ECO stage and GDS,
 and ran the sign-off command in both modes, flat timing, the project's checks and the equivalence
-proofs on the result. The RTL holds the limit monitor as part of the top and the tile's retimed
+proofs on the result. Run 88 is the top again with the hold margin that runs 83 and 87 measured,
+and its layouts are the pass's result: SIGNOFF PASS at both levels, without the release bars. The RTL holds the limit monitor as part of the top and the tile's retimed
 adders. The constraints hold the tile's new port budgets, and the tile repairs hold with the
 derived 10 ps margin. Every run used the Makefile's thread counts (4 for the tile, 8 for the top)
 in one build folder. Runs 84 and 85 are the tile with the global placer's seeds 2 and 3
@@ -261,6 +262,73 @@ electrical check asks for a buffer or pad at every digital port, so each of the 
 driver either way, and release 1.0's lower count came with several thousand more buffers. No
 port buffering setting lowers the count without turning the repeaters on again, so it stays.
 
+Hold margins and run 88
+-----------------------
+
+``make check-hold-margin`` timed every endpoint's hold at FF as each level's last repair saw it,
+at global route, and as sign-off times the routed layout, and the tile's endpoints alone and in
+flat timing. Over the endpoints that the repair left within 20 ps of its margin, the tile lost at
+most 8.75 ps and the top 19.05 ps, and flat timing added 0.01 ps and nothing. Both largest losses
+are on input paths: the global routes' estimate read the wire from the pin to the port buffer
+about 10 ps (tile) and 20 ps (top) slower than the extraction, so the repair saw more slack there
+than sign-off did (``smp_code[116]`` to ``u_ingress.input_code[7][4]``, +22.8 ps at global route,
++3.8 ps at sign-off). On paths from registers and macros the losses were 3.2 and 10.0 ps. By the
+rule of record *Port buffers of the top and hold margin of the tile in release 1.1*, the tile's
+margin is 9 ps, within the 10 ps that it has, and the top's is 20 ps instead of 3 ps.
+
+Run 88 took the top from its floorplan again with the margin at 20 ps. The tile was rebuilt by the
+same make call, since a comment of its settings changed, and its routed DEF and netlist equal run
+83's byte for byte. At global route the hold repair inserted 8,002 buffers instead of 4,888, the
+top grew from 39,468 to 42,582 cells and from 5,780 to 6,061 um², and setup stayed at +13.1 ps.
+
+.. list-table:: Top, runs 87 and 88
+   :header-rows: 1
+
+   * - Figure
+     - Run 87, margin 3 ps
+     - Run 88, margin 20 ps
+   * - Sign-off setup at SS, hold at FF
+     - +17.4 ps, +3.8 ps
+     - +18.8 ps, +5.7 ps
+   * - Flat hold at FF, setup and hold at SS
+     - +2.5 ps; +13.6 ps, +12.3 ps
+     - +4.6 ps; +14.5 ps, +13.7 ps
+   * - Hold repair at global route
+     - 4,888 cells, 394 um², 0.90 mW
+     - 8,002 cells, 674 um², 1.37 mW
+   * - Routed cells, cell area
+     - 39,468, 5,780 um²
+     - 42,582, 6,061 um²
+   * - Top's own power on the workload at TT
+     - 16.27 mW
+     - 16.70 mW
+   * - Utilization, routed with macros
+     - 53.5%
+     - 53.9%
+
+The margin bought 1.9 ps of hold at sign-off and 2.1 ps in flat timing for 3,114 buffers and
+0.43 mW, because most endpoints near zero at sign-off were not near the margin at global route.
+The same measurement on run 88 reads a largest loss of 20.94 ps, again on a sample input
+(``u_ingress.input_code[7][15]``, +26.7 ps at global route and +5.7 ps at sign-off), and would
+ask for 22 ps. That endpoint stood above the margin at global route and was never repaired, so a
+larger margin does not reach the loss. It comes from the global routes' estimate of the inputs'
+wires, and closure has to correct that estimate or repair those inputs on the routed database.
+The margin stays at 20 ps for this pass.
+
+Sign-off of runs 83 and 88 with the figures recorded again (``--record``) passed at both levels::
+
+    SIGNOFF PASS oic_tile: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
+    SIGNOFF PASS oic_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The top's mutants now include the held update with seed 3 and caught 30 of 30 and 19 of 20. The
+project's checks and both equivalence proofs passed on run 88 as on run 87: scan shift through 48
+chains, the four-state reset simulation at all three stages, flat timing in both modes at SS and
+FF (the hop into lane 4 +58.8 ps), the clock report (tile clock pins 10.1 ps apart at SS and
+10.9 ps at FF, lane port registers at most 21.2 and 13.3 ps from the copy's mean), the summed drop
+(VDD 0.924%, VSS 0.907%), the SLVT share (25.9% tile, 7.3% top, 20.2% over the chip) and the
+floorplan and scan check (53.9% of the top's core routed, channels 6.05 um). The sign-off reports
+are in ``runs/signoff/``.
+
 Outline at RTL freeze
 ---------------------
 
@@ -327,8 +395,7 @@ Not run or open
 
 The bench's model omits a read version in the held update at 800 ps, as above, and no sign-off run
 uses the seeds that show it.
-Sign-off's ``record`` check fails at both levels until the figures of this pass are recorded,
-and ``levels`` at the top with it. The hold margins were not measured again at 800 ps for this
-pass. The SRAM paths, power and drop rest on the generated slow and fast views and are
-estimates. Flat hold at FF (+2.5 ps) and the top's sign-off hold (+3.8 ps) are the thinnest
-figures.
+Sign-off ran without the release bars. The SRAM paths, power and drop rest on the generated slow
+and fast views and are estimates. Flat hold at FF (+4.6 ps) and the top's sign-off hold (+5.7 ps)
+remain the thinnest figures, on the sample inputs. The hold margins were measured at FF in
+functional mode only, on one layout of each level.

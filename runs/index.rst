@@ -912,6 +912,16 @@ its cell count where the stage gave no area.
      - 0
      - 5,810.7
      - `029-release-2.0-first-pass.rst`_
+   * - 88
+     - top, 800 ps, hold margin 20 ps, tiles of run 83 (rebuilt identical)
+     - routed, GDS, SIGNOFF PASS at both levels with the figures recorded
+     - +18.8
+     - 0
+     - +5.7
+     - 0
+     - 0
+     - 6,091.9
+     - `029-release-2.0-first-pass.rst`_
 
 .. _001-trial-synthesis.rst: 001-trial-synthesis.rst
 .. _002-first-placement.rst: 002-first-placement.rst
