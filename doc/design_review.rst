@@ -255,7 +255,7 @@ release 1.2.1, while release 2.0 has the monitor in its RTL.
        simulation) after a core reset with no pole commit. The ECO script
        takes each new flop's leaf from a flop that no clock gate controls,
        and refuses a top whose every ``clk_core`` leaf is gated
-       (``make test-eco-refusals``).
+       (``make test-eco-refusals`` at release 1.2.1's commit).
    * - E3
      - minor
      - The nearest chain at the west end can be the ``clk_reg`` chain, and a
@@ -413,6 +413,17 @@ is reversed.
    * - The monitor's reset depends on ``rst_core_n`` and ``clk_core`` only.
      - the top, by the monitor's reset fan-in
      - ``rst_reg_n`` joined to the monitor's reset
+   * - A write at 0x0003 or 0x000A reaches the monitor in the cycle in which
+       the register block performs it, and only on a write, while the bridge
+       holds the access stable.
+     - the register block, by k-induction
+     - the write one edge late, a write on reads, and the ``EVENTS`` decode
+       widened to 0x0003
+   * - The monitor's ``dac_valid`` and ``dac_corr`` inputs are the top's DAC
+       output ports, so the edge e of a sent block is the edge at the
+       monitor.
+     - the top, by the monitor's input connections
+     - a registered copy of ``dac_valid``, and of ``dac_corr``
 
 The proofs do not reach the routed netlist, which sign-off compares with the
 RTL. Of the register reset they show only that it stays out of the monitor's
