@@ -179,8 +179,12 @@ report:
 Flat timing and the project's checks
 ------------------------------------
 
-Flat timing of the top with eight copies of the tile, both levels' routed netlists and extracted
-parasitics, passed in both modes:
+At placement, with ideal clocks and the placement's wire estimates, flat timing of runs 83 and 87
+(``make check-flat-timing CHECK_STAGE=placed``) read -19.9 ps of setup at SS, on the block
+state's look-ahead product (``partial[1]`` to ``term8`` of branch 2), and -0.1 ps of hold at FF.
+Both lie within the 40 ps, 5% of the period, that the pass allowed before the clock trees and
+routing, and no RTL change was needed. Routed, flat timing of the top with eight copies of the
+tile, both levels' netlists and extracted parasitics, passed in both modes:
 
 .. list-table::
    :header-rows: 1
