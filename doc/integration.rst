@@ -34,12 +34,13 @@ driver works with both.
      - ``make handoff`` at its release commit
      - ``make handoff`` at commit ``9e52c06`` (run 81)
    * - Outline
-     - derived at the grade's RTL freeze, both levels 1 to 2% larger than
-       release 1.2.1's in the speed-grade study
+     - top 397.44 x 179.01 um, tile 90.72 x 35.64 um, at the grade's RTL
+       freeze
      - top 395.712 x 177.12 um, tile 90.288 x 35.1 um
    * - Pin positions
-     - follow the new outline
      - Escalante-OIC interface, Pin order
+     - the same order, with the centres of the interface document at commit
+       ``9e52c06``
    * - Limit monitor
      - in the top's RTL
      - functional ECO on the routed top of release 1.1
