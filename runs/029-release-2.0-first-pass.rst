@@ -333,6 +333,23 @@ FF (the hop into lane 4 +58.8 ps), the clock report (tile clock pins 10.1 ps apa
 floorplan and scan check (53.9% of the top's core routed, channels 6.05 um). The sign-off reports
 are in ``runs/signoff/``.
 
+A clean build
+-------------
+
+Run 89 was one ``make signoff`` from a fresh clone of commit ``e18ac61`` beside the locked files,
+into an empty build folder with the Makefile's thread counts. It took 55 minutes and rebuilt both
+levels from synthesis to GDS. Its routed DEF and netlist of both levels equal those of runs 83 and
+88 byte for byte, and sign-off compared its figures with the recorded ones::
+
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS oic_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
+    SIGNOFF PASS oic_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The project's checks (scan shift, four-state reset, flat timing at SS and FF in both modes, the
+summed drop, the SLVT share, the clock report, and the floorplan and scan check on the placed and
+routed layouts) and the equivalence proofs of both routed netlists passed in the same run. Later
+commits change documents only.
+
 Outline at RTL freeze
 ---------------------
 

@@ -922,6 +922,16 @@ its cell count where the stage gave no area.
      - 0
      - 6,091.9
      - `029-release-2.0-first-pass.rst`_
+   * - 89
+     - both, clean clone of ``e18ac61``
+     - make signoff, SIGNOFF PASS at both levels without the release bars, layouts equal to runs 83 and 88
+     - +14.9, +18.8
+     - 0
+     - +8.8, +5.7
+     - 0
+     - 0
+     - 2,014.4 and 6,091.9
+     - `029-release-2.0-first-pass.rst`_
 
 .. _001-trial-synthesis.rst: 001-trial-synthesis.rst
 .. _002-first-placement.rst: 002-first-placement.rst
