@@ -29,4 +29,7 @@ modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.025]
 
-# the outline goal is added at the speed grade's RTL freeze, from the 60% starting utilization
+# outline at the speed grade's RTL freeze: 90.72 x 35.64 um, from the 60% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 3234

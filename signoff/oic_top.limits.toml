@@ -82,4 +82,7 @@ output_ns = [0.0, 1.8]
 figure = "bench_samples_per_cycle"
 min = 8
 
-# the outline goal is added at the speed grade's RTL freeze, from the 52% starting utilization
+# outline at the speed grade's RTL freeze: 397.44 x 179.01 um, from the 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 71146
