@@ -429,3 +429,13 @@ include seeds.mk
 
 # the project's own checks beside sign-off; this include turns on second expansion, so it stays last
 include tools/checks.mk
+
+# worst hold at FF by class of path, at each level's sign-off and in flat timing of the block
+.PHONY: hold-classes test-hold-classes
+hold-classes: $(HOLD_CHECKS)/flat-ff.tsv test-hold-classes
+	$(PYTHON) scripts/hold_classes.py --signoff oic_tile=build/signoff/oic_tile/timing/func/FF/sta.tsv \
+		--signoff oic_top=build/signoff/oic_top/timing/func/FF/sta.tsv --tile-copies oic_top \
+		--endpoints flat=$(HOLD_CHECKS)/flat-ff.tsv --csv $(CHECKS)/hold_classes.csv
+
+test-hold-classes:
+	$(PYTHON) -m pytest -q tests/test_hold_classes.py
