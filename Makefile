@@ -361,6 +361,12 @@ handoff_sdc = mkdir -p $(handoff_work) && \
 	status=$$?; sed -n '/^hand-off read-back/,$$p' $(handoff_work)/$(1)_$(2)_$(3)_read_back.log | grep -v '^Warning 1010'; \
 	test $$status = 0
 
+# $(1) level, $(2) mode, $(3) corner: the timing view of one mode at one corner, in a session of
+# its own, from the final layout and its extracted parasitics
+handoff_view = $(call flow,$(1)) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl \
+	RUN_LOG_NAME_STEM=handoff_$(2)_$(3) CORNERS=$(if $(filter ss,$(3)),slow,fast) VIEW_STAGE=6_final SIGNOFF_MODE=$(2) \
+	VIEW_LIB=$(CURDIR)/$(handoff)/$(1)/$(1)_$(2)_$(3).lib > /dev/null
+
 # $(1) level, handed off from the final results of its ECO stage and the views written from them
 define handoff_rules
 KEY_$(1)_handoff := $$(call key,constraints/$(1).sdc $$(handoff_scripts) tests/test_handoff.py doc/interface.rst,\
@@ -373,7 +379,8 @@ $$(call stamp,$(1),handoff): | $$(call stamp,$(1),8_views) $$(call stamp,oic_til
 	cp $$(call final,$(1))/6_final.gds $(handoff)/$(1)/$(1).gds
 	cp $$(call final,$(1))/6_final.v $(handoff)/$(1)/$(1).v
 	cp $$(call final,$(1))/6_final.spef $(handoff)/$(1)/$(1).spef
-	cp $$(addprefix build/$(1)/views/$(1),.lef _ss.lib _tt.lib _ff.lib) $(handoff)/$(1)/
+	cp $$(addprefix build/$(1)/views/$(1),.lef _tt.lib) $(handoff)/$(1)/
+	$$(foreach mode,$$(HANDOFF_MODES),$$(foreach corner,$$(HANDOFF_CORNERS),$$(call handoff_view,$(1),$$(mode),$$(corner)) && )) true
 	$$(foreach mode,$$(HANDOFF_MODES),$$(foreach corner,$$(HANDOFF_CORNERS),$$(call handoff_sdc,$(1),$$(mode),$$(corner)) && )) true
 	$$(if $$(filter oic_top,$(1)),$$(handoff_top_extras))
 	$$(stage_done)

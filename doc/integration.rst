@@ -114,10 +114,13 @@ and ``build/handoff/oic_tile``.
      - ``LEVEL.lef``
      - Floorplan, placement and routing of the level above.
    * - Timing models
-     - ``LEVEL_ss.lib``, ``LEVEL_tt.lib``, ``LEVEL_ff.lib``
-     - Timing with the level as a macro. Each corner's view is written in a
-       separate session, and its clock pins carry the clock tree path that a
-       tree builder takes as the macro's insertion delay.
+     - ``LEVEL_MODE_CORNER.lib`` for the modes ``func`` and ``shift`` and
+       the corners ``ss`` and ``ff``, and ``LEVEL_tt.lib``
+     - Timing with the level as a macro. Each mode and corner's view is
+       written in a session of its own, from the mode's constraints without
+       the input driver, and its clock pins carry the clock tree path that a
+       tree builder takes as the macro's insertion delay. The typical view
+       serves power and holds the arcs of both modes.
    * - Netlist
      - ``LEVEL.v``
      - Flat timing, gate-level simulation and the LVS source. The top's

@@ -47,12 +47,15 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS_DIR)/clock_tree_repair.tcl
 export LEVEL_SDC = $(SDC_FILE)
 
-# Hold is repaired with a margin: the largest loss of hold slack at FF from the repair's last
-# estimate, at global route, to sign-off, over the ends near the margin, and from the tile alone to
-# flat timing. Release 1.1's tile lost 9.6 and 0.05 ps, the first tile at 800 ps 8.75 and 0.01 ps
-# (make check-hold-margin); the larger, rounded up, is kept.
+# Hold is repaired at global route with a margin, the largest loss of hold slack at FF from that
+# estimate to sign-off on paths from registers and macros (3.2 ps on the first tile at 800 ps,
+# make check-hold-margin), rounded up. Inputs are left to the ECO stage, because the estimate
+# reads their wire from the pin about 10 ps slower than the extraction. The ECO pads every end
+# under its own margin on the extracted wires, the largest loss from its timing to sign-off's
+# (2.15 ps), rounded up.
 export SETUP_SLACK_MARGIN = 10
-export HOLD_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 4
+export ECO_HOLD_SLACK_MARGIN = 3
 
 # finishing; the typical corner serves the tile's typical timing view
 export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES)

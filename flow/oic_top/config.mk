@@ -85,12 +85,14 @@ export SETUP_SLACK_MARGIN = 5
 # draws the clock wires without their routes, and the global routes brought the registers' clock
 # 8 ps later on average and up to 19 ps, so hold repaired after the tree was partly wasted and
 # partly undone. The margin is the largest loss of hold slack at FF from global route to sign-off
-# over the ends near the margin (19.05 ps on the first top at 800 ps, make check-hold-margin),
-# rounded up; flat timing lost nothing more. The loss is on the inputs, whose wire from the pin to
-# its port buffer the global routes' estimate reads about 20 ps slower than the extraction.
-# The ECO stage pads the ends that still miss after routing.
+# on paths from registers and macros (10.0 ps on the first top at 800 ps, make
+# check-hold-margin). The inputs lost up to 20 ps, because the estimate reads their wire from the
+# pin to its port buffer slower than the extraction, so no margin there reached them: the ECO
+# stage pads every end under its own margin on the extracted wires, the largest loss from its
+# timing to sign-off's (6.15 ps, on an SRAM's write address), rounded up.
 export CTS_HOLD_REPAIR = 0
-export HOLD_SLACK_MARGIN = 20
+export HOLD_SLACK_MARGIN = 10
+export ECO_HOLD_SLACK_MARGIN = 7
 
 # finishing: the tile's layout goes into the top's GDS, and M8 and M9 get a resistance for the
 # drop analysis

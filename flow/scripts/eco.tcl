@@ -6,15 +6,28 @@ set block [ord::get_db_block]
 set results $::env(ECO_RESULTS_DIR)
 file mkdir $results
 
-# The flow extracts one parasitic model and times both corners with it, so the routed
-# database's file is read for each corner.
+# The flow extracts one parasitic model and times both corners with it, so the file is read for
+# each corner. Port budgets count from the registers' mean clock arrival, which has moved since
+# the tree was built, so the constraints are read again on the extracted wires, as sign-off reads
+# them, and the parasitics once more after them: a load set after an arrival query does not reach
+# the reduced models kept from the first reading.
+proc read_parasitics { spef } {
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
+  set ::clock_tree_built 1
+  read_sdc $::env(LEVEL_SDC)
+  set_propagated_clock [all_clocks]
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
+}
+
 set spef $::env(RESULTS_DIR)/6_final.spef
 if { ![file exists $spef] } {
   error "eco: $spef is missing"
 }
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $spef
-}
+read_parasitics $spef
 
 # setup or hold ends of one corner: failing, inside the margin, worst slack over the path groups
 proc path_ends { delay corner margin } {
@@ -58,14 +71,15 @@ proc limit_violations { corner } {
   return $counts
 }
 
-# Endpoints inside a margin are counted but not repaired, because the routed flow leaves some
-# there and sign-off judges slack against zero.
+# Setup ends inside the margin are counted but not repaired, because the routed flow leaves some
+# there and sign-off judges slack against zero. Hold ends under the ECO's own margin are repaired:
+# the global routes' estimate cannot see them all, the input wires above all.
 proc report_violations { when } {
-  set totals {setup 0 hold 0 slew 0 capacitance 0 fanout 0}
+  set totals {setup 0 hold 0 hold_short 0 slew 0 capacitance 0 fanout 0}
   foreach corner $::env(CORNERS) {
     lassign [path_ends max $corner $::env(SETUP_SLACK_MARGIN)] setup setup_inside setup_worst
-    lassign [path_ends min $corner $::env(HOLD_SLACK_MARGIN)] hold hold_inside hold_worst
-    set counts [dict merge [limit_violations $corner] [list setup $setup hold $hold]]
+    lassign [path_ends min $corner $::env(ECO_HOLD_SLACK_MARGIN)] hold hold_inside hold_worst
+    set counts [dict merge [limit_violations $corner] [list setup $setup hold $hold hold_short $hold_inside]]
     if { $setup } {
       report_checks -path_delay max -scenes $corner -slack_max 0 -group_path_count 20 -format end -digits 1
     }
@@ -75,7 +89,7 @@ proc report_violations { when } {
     puts [format "eco %s, %s: setup %d failing, %d inside %s ps, worst %.1f ps;\
       hold %d failing, %d inside %s ps, worst %.1f ps; slew %d, capacitance %d, fanout %d failing" \
       $when $corner $setup $setup_inside $::env(SETUP_SLACK_MARGIN) $setup_worst \
-      $hold $hold_inside $::env(HOLD_SLACK_MARGIN) $hold_worst \
+      $hold $hold_inside $::env(ECO_HOLD_SLACK_MARGIN) $hold_worst \
       [dict get $counts slew] [dict get $counts capacitance] [dict get $counts fanout]]
     dict for {kind count} $counts {
       dict incr totals $kind $count
@@ -151,8 +165,8 @@ if { [dict get $before setup] } {
 }
 # Hold repair takes options of the place-and-route tool from the tools' make include, so that
 # an ECO pads only the ends that miss the margin.
-if { [dict get $before hold] } {
-  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) {*}[env_var_or_empty ECO_HOLD_REPAIR_OPTIONS] \
+if { [dict get $before hold] + [dict get $before hold_short] } {
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_SLACK_MARGIN) {*}[env_var_or_empty ECO_HOLD_REPAIR_OPTIONS] \
     -verbose
 }
 
@@ -248,12 +262,15 @@ check_placement -verbose
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $results/6_1_fill.spef
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $results/6_1_fill.spef
-}
+read_parasitics $results/6_1_fill.spef
 set after [report_violations after]
+set short [dict get $after hold_short]
+dict unset after hold_short
 if { [total $after] > 0 } {
   failed "[total $after] timing and limit violations remain over the corners"
+}
+if { $short } {
+  puts "eco: $short hold ends stay under the margin of $::env(ECO_HOLD_SLACK_MARGIN) ps, none failing"
 }
 
 write_db $results/6_1_fill.odb

@@ -17,11 +17,9 @@ foreach inst [$block getInsts] {
 set cell_area [scan_cell_area_um2 $block]
 
 # Width: four tile columns, three channels and the edge margins. Height: two tile rows and
-# the spine, which is as tall as the top's utilization asks, but no less than a capture buffer.
+# the spine frozen with the RTL, which the top's utilization sized then.
 set core_width [expr { 4 * $tile_width + 3 * $channel + 2 * ($margin - $core_margin) }]
-set core_area [expr { ($cell_area + $macro_area) / ($::env(TOP_UTILIZATION) / 100.0) }]
-set spine [expr { $core_area * $dbu * $dbu / $core_width - 2 * $tile_height }]
-set spine [snap_up [expr { max($spine, $::env(TOP_SPINE_MIN) * $dbu) }] $row_step]
+set spine [snap_up [expr { round($::env(TOP_SPINE) * $dbu) }] $row_step]
 set core_height [expr { 2 * $tile_height + $spine }]
 
 set die_width [expr { $core_width + 2 * $core_margin }]
@@ -29,8 +27,9 @@ set die_height [expr { $core_height + 2 * $core_margin }]
 set ::env(DIE_AREA) [format "0 0 %.3f %.3f" [expr { double($die_width) / $dbu }] [expr { double($die_height) / $dbu }]]
 set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" [expr { double($core_margin) / $dbu }] [expr { double($core_margin) / $dbu }] \
   [expr { double($core_margin + $core_width) / $dbu }] [expr { double($core_margin + $core_height) / $dbu }]]
-puts [format "Top cell area %.1f um2 with scan flops, macros %.1f um2, spine %.2f um, die %s, aspect %.2f." \
-  $cell_area $macro_area [expr { double($spine) / $dbu }] $::env(DIE_AREA) [expr { double($die_width) / $die_height }]]
+puts [format "Top cell area %.1f um2 with scan flops, macros %.1f um2, spine %.2f um, die %s, aspect %.2f, utilization %.1f%%." \
+  $cell_area $macro_area [expr { double($spine) / $dbu }] $::env(DIE_AREA) [expr { double($die_width) / $die_height }] \
+  [expr { 100.0 * ($cell_area + $macro_area) * $dbu * $dbu / (double($core_width) * $core_height) }]]
 
 # the place-and-route tool's own settings, which the database keeps through every stage
 if { [info exists ::env(LAYOUT_TOOL_SETTINGS)] } {

@@ -29,6 +29,8 @@ define_pdn_grid -name memories -macro -cells {fakeregfile_64x64 fakeram_256x128}
   -halo {2.0 2.0 2.0 2.0} -voltage_domains CORE
 add_pdn_connect -grid memories -layers {M4 M5}
 
-# tiles: supply pins on M6, joined from above by the M7 straps
-define_pdn_grid -name tiles -macro -cells {oic_tile} -voltage_domains CORE
+# Tiles: supply pins on M6, joined from above by the M7 straps. An M6 strap of the top runs along
+# the lower tiles' upper edge, and without a halo its pieces in the margins stopped 48 nm short
+# of the tiles' obstruction, where the router asks 72 nm.
+define_pdn_grid -name tiles -macro -cells {oic_tile} -halo {0.5 0.5 0.5 0.5} -voltage_domains CORE
 add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch 0.078

@@ -41,17 +41,18 @@ proc path_cells { delay corner count } {
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
-# Setup: the logic of the worst paths at the slow corner becomes RVT. The threshold flavours
-# of a cell share its footprint, so every wire stays in place and the parasitics stay valid.
+# Setup: the SLVT logic of the worst paths at the slow corner becomes LVT. The threshold flavours
+# of a cell share its footprint, so every wire stays in place and the parasitics stay valid. At
+# 800 ps, RVT on the chain stage put the paths 360 ps behind, past any repair.
 if { [info exists ::env(DAMAGE_SETUP_PATHS)] } {
   set swapped 0
   foreach inst [path_cells max slow $::env(DAMAGE_SETUP_PATHS)] {
-    if { [regexp {^(.*_ASAP7_75t_)(L|SL)$} [[$inst getMaster] getName] -> stem] } {
-      $inst swapMaster [$db findMaster ${stem}R]
+    if { [regexp {^(.*_ASAP7_75t_)SL$} [[$inst getMaster] getName] -> stem] } {
+      $inst swapMaster [$db findMaster ${stem}L]
       incr swapped
     }
   }
-  puts "damage: $swapped cells on the $::env(DAMAGE_SETUP_PATHS) worst setup paths made RVT"
+  puts "damage: $swapped cells on the $::env(DAMAGE_SETUP_PATHS) worst setup paths made LVT"
 }
 
 # hold: a larger hold uncertainty at the clock pins of the worst capturing registers
@@ -85,7 +86,10 @@ report_worst_slack -min -digits 1
 report_checks -path_delay max -scenes slow -format end -group_path_count 5 -digits 1
 report_checks -path_delay min -scenes fast -format end -group_path_count 5 -digits 1
 
+# The ECO reads the level's constraints again, so the damage joins a copy of them as well.
 write_db $::env(RESULTS_DIR)/6_final.odb
-set file [open $::env(RESULTS_DIR)/6_final.sdc a]
-puts $file [join $constraints \n]
-close $file
+foreach name [list $::env(RESULTS_DIR)/6_final.sdc $::env(DAMAGED_SDC)] {
+  set file [open $name a]
+  puts $file [join $constraints \n]
+  close $file
+}

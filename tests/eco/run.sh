@@ -48,8 +48,13 @@ for file in 6_final.odb 6_final.sdc 6_final.spef; do
     exit 1
   fi
 done
+damaged_sdc=$work/damaged.sdc
+if ! cp "$root/build/oic_tile/synth/oic_tile.sdc" "$damaged_sdc"; then
+  echo "FAIL eco case $case_name: the tile has no synthesized constraints"
+  exit 1
+fi
 if ! "$@" WORK_HOME="$work" run RUN_SCRIPT="$root/tests/eco/damage.tcl" RUN_LOG_NAME_STEM=damage \
-     "${damage[@]}" > /dev/null; then
+     DAMAGED_SDC="$damaged_sdc" "${damage[@]}" > /dev/null; then
   echo "FAIL eco case $case_name: the damage script failed"
   exit 1
 fi
@@ -61,7 +66,7 @@ fi
 # the stage on it
 status=0
 "$@" WORK_HOME="$work" run RUN_SCRIPT="$root/flow/scripts/eco.tcl" RUN_LOG_NAME_STEM=7_eco \
-  ECO_RESULTS_DIR="$eco_results" "${settings[@]}" > /dev/null || status=$?
+  ECO_RESULTS_DIR="$eco_results" LEVEL_SDC="$damaged_sdc" "${settings[@]}" > /dev/null || status=$?
 grep -h '^eco\|Number of violations\|^Error' "$log" || true
 if [[ $case_name != no_parasitics ]] && ! grep -q '^eco before.* [1-9][0-9]* failing' "$log"; then
   echo "FAIL eco case $case_name: the damage left nothing to repair"
