@@ -1,3 +1,4 @@
+import json
 import re
 import shutil
 import subprocess
@@ -153,3 +154,84 @@ def test_broadcast_copy_lags_after_a_short_reset(tmp_path):
     proved, log = broadcast_copy(tmp_path, 0, 2)
     assert not proved
     assert "DONE (FAIL" in log
+
+
+# Mutants 4 and 104 of the tile's draw let a switch bit that a delay line kept from before a lane
+# reset load a pole copy. Mutant 4 clears bit 3 of the strap in 'fill > skew', so at chain positions
+# 8 and 9 (lanes 6 and 7) the chain pole copy takes the skew line's switch bits as live from fill 1
+# and 2 instead of 9 and 10. Mutant 104 takes the code line's switch bits as live before fill
+# reaches 17, for the full state's pole power copy. The copy then holds the pole input in place of
+# zero until the next switch block. The top clears both pole sets with the core reset, so there the
+# copy loads zero unless a commit reaches the lanes within those first cycles, and the top's
+# testbench sees no difference. The checks below keep a tile's pole inputs through its reset.
+
+CHAIN_LOAD = "assign pole_load = early_switch & (fill > skew);"
+POWER_LOAD = "assign pole_load = tap_data[0][17] & address_live;"
+
+
+def tile_sources(rtl):
+    design = json.loads((ROOT / "designs" / "oic_tile.json").read_text())
+    return " ".join(str(Path(rtl) / Path(name).name) for name in design["files"])
+
+
+def mutated_rtl(folder, name, old, new):
+    rtl = Path(folder) / "rtl_mutant"
+    shutil.copytree(RTL, rtl)
+    text = (rtl / name).read_text()
+    assert text.count(old) == 1, f"{name} no longer holds exactly one copy of: {old}"
+    (rtl / name).write_text(text.replace(old, new))
+    return rtl
+
+
+def reset_poles(folder, rtl, correction, shortest_reset):
+    assert shutil.which("sby"), "sby is not installed"
+    depth = 70 if correction else 48
+    path = Path(folder) / "reset_poles.sby"
+    path.write_text(f"""[options]
+mode bmc
+depth {depth}
+multiclock on
+
+[engines]
+smtbmc yices
+
+[script]
+read_verilog {CASES}/clock_gate_cell.v
+read_verilog -formal {CASES}/clock_source.v
+read_slang --top reset_poles -G CORRECTION={int(correction)} -G SHORTEST_RESET={shortest_reset} --single-unit \
+    --ignore-timing -I{rtl} {tile_sources(rtl)} {CASES}/reset_poles.sv
+hierarchy -top reset_poles
+proc
+flatten
+""")
+    result = subprocess.run(["sby", "-f", str(path)], cwd=folder, capture_output=True, text=True, timeout=600)
+    log = result.stdout + result.stderr
+    statistics = Path(folder) / "reset_poles" / "model" / "design_smt2.log"
+    checks = re.findall(r"^\s+(\d+)\s+\$assert$", statistics.read_text(), re.M) if statistics.is_file() else []
+    assert checks and int(checks[-1]) > 0, f"the check has no assertions\n{log[-3000:]}"
+    done = re.search(r"DONE \((PASS|FAIL), rc=\d+\)", log)
+    assert done, f"the check ended without a verdict\n{log[-3000:]}"
+    return done.group(1), log[-3000:]
+
+
+# The harness takes straps 0 to 9, as the top ties them, and lane resets of eight cycles or more,
+# the core reset's minimum.
+@pytest.mark.parametrize("correction", [False, True], ids=["chain", "correction"])
+def test_pole_copies_stay_zero_after_a_reset(tmp_path, correction):
+    straps = re.findall(r"\.lane_skew\s+\(SKEW_WIDTH'\((\d+)\)\)", (RTL / "oic_top.sv").read_text())
+    assert len(straps) == package_constant("LANES") and max(int(strap) for strap in straps) <= 9
+    verdict, log = reset_poles(tmp_path, RTL, correction, 8)
+    assert verdict == "PASS", log
+
+
+def test_chain_pole_loads_on_a_stale_switch_bit(tmp_path):
+    rtl = mutated_rtl(tmp_path, "oic_skew_delay.sv", CHAIN_LOAD,
+                      CHAIN_LOAD.replace("fill > skew", "fill > {skew[4], 1'b0, skew[2:0]}"))
+    verdict, log = reset_poles(tmp_path, rtl, False, 8)
+    assert verdict == "FAIL" and "failed assertion" in log, log
+
+
+def test_pole_power_loads_on_a_stale_switch_bit(tmp_path):
+    rtl = mutated_rtl(tmp_path, "oic_code_delay.sv", POWER_LOAD, POWER_LOAD.replace("address_live", "1'b1"))
+    verdict, log = reset_poles(tmp_path, rtl, True, 8)
+    assert verdict == "FAIL" and "failed assertion" in log, log
