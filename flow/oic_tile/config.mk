@@ -33,6 +33,9 @@ export MAX_ROUTING_LAYER = M6
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS_DIR)/bit_slices.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS_DIR)/scan_stitch.tcl
 export PLACE_DENSITY = 0.66
+# Of the three placer seeds of the first full pass, the second left the chain stage the most
+# slack once routed (+11.0 ps, against +8.4 ps for the first and the third).
+export GLOBAL_PLACEMENT_ARGS = -random_seed 2
 
 # clock tree
 # One tree from the clock pin on the spine edge, LVT buffers so that the SLVT share stays for the

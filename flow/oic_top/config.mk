@@ -87,12 +87,14 @@ export SETUP_SLACK_MARGIN = 5
 # partly undone. The margin is the largest loss of hold slack at FF from global route to sign-off
 # on paths from registers and macros (10.0 ps on the first top at 800 ps, make
 # check-hold-margin). The inputs lost up to 20 ps, because the estimate reads their wire from the
-# pin to its port buffer slower than the extraction, so no margin there reached them: the ECO
-# stage pads every end under its own margin on the extracted wires, the largest loss from its
-# timing to sign-off's (6.15 ps, on an SRAM's write address), rounded up.
+# pin to its port buffer slower than the extraction, so no margin there reached them. The ECO
+# stage pads every end under its own margin on the extracted wires, where its timing is within
+# 6.15 ps of sign-off's (2.9 ps on inputs). At 7 ps (run 91) the inputs still came out the
+# thinnest class at sign-off (+5.3 ps, against +7.6 ps on macro paths), so they get the same
+# 10 ps as the other paths at global route.
 export CTS_HOLD_REPAIR = 0
 export HOLD_SLACK_MARGIN = 10
-export ECO_HOLD_SLACK_MARGIN = 7
+export ECO_HOLD_SLACK_MARGIN = 10
 
 # finishing: the tile's layout goes into the top's GDS, and M8 and M9 get a resistance for the
 # drop analysis
