@@ -2,7 +2,7 @@ FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES ?= 4
 TOP_CORES ?= 8
 PYTHON ?= python3
-PICTURE_EXE ?= openroad
+PICTURE_EXE ?= klayout
 
 .DEFAULT_GOAL := all
 
@@ -71,8 +71,8 @@ KEY_$(1)_5_route := $$(call key,,$$(KEY_$(1)_5_1_grt))
 KEY_$(1)_6_final := $$(call key,$$(final_scripts) flow/scripts/stage_report.tcl,$$(KEY_$(1)_5_route))
 KEY_$(1)_7_eco := $$(call key,$$(eco_scripts),$$(KEY_$(1)_6_final),$$(ECO_HOLD_REPAIR_OPTIONS))
 KEY_$(1)_8_views := $$(call key,flow/scripts/write_views.tcl,$$(KEY_$(1)_7_eco))
-KEY_$(1)_placed_picture := $$(call key,flow/scripts/layout_picture.tcl,$$(KEY_$(1)_3_place),$$(PICTURE_EXE))
-KEY_$(1)_routed_picture := $$(call key,flow/scripts/layout_picture.tcl,$$(KEY_$(1)_7_eco),$$(PICTURE_EXE))
+KEY_$(1)_placed_picture := $$(call key,flow/scripts/layout_picture.py,$$(KEY_$(1)_3_place),$$(PICTURE_EXE))
+KEY_$(1)_routed_picture := $$(call key,flow/scripts/layout_picture.py,$$(KEY_$(1)_7_eco),$$(PICTURE_EXE))
 
 $$(call stage_results,$(1),1_synth,$$(call results,$(1))/1_synth.odb)
 $$(call stage_results,$(1),2_floorplan,$$(call results,$(1))/2_floorplan.odb)
@@ -201,8 +201,9 @@ $$(call stamp,$(1),8_views): | $$(call stamp,$(1),7_eco)
 endef
 $(foreach level,$(LEVELS),$(eval $(call view_rules,$(level))))
 
+# KLayout draws the pictures headless; -d -1 drops its warnings on the DEF's unused layer purposes
 picture = mkdir -p $(dir $(2)) && QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(1) PICTURE_FILE=$(2) PICTURE_LEFS="$(PICTURE_LEFS)" \
-	$(PICTURE_EXE) -exit -no_init -no_splash flow/scripts/layout_picture.tcl
+	$(PICTURE_EXE) -z -nc -rx -d -1 -r flow/scripts/layout_picture.py
 PICTURE_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_220121a.lef) \
 	$(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef $(tile_views)/oic_tile.lef
 
@@ -325,7 +326,7 @@ cell-classes: $(foreach level,$(LEVELS),cell-classes-$(level))
 test-cell-classes:
 	$(PYTHON) -m pytest -q tests/test_cell_classes.py
 
-# pictures of the placed and routed levels, about 1000 pixels wide
+# pictures of the placed and routed levels, 2000 pixels wide
 .PHONY: pictures pictures-routed
 pictures: $(call stage_target,tile,placed_picture) $(call stage_target,top,placed_picture)
 pictures-routed: $(call stage_target,tile,routed_picture) $(call stage_target,top,routed_picture)
