@@ -3,32 +3,32 @@ oic_tile,bench_cycles,15215
 oic_tile,bench_samples_per_cycle,8
 oic_tile,bench_window_end_ns,12138
 oic_tile,bench_window_start_ns,8862
-oic_tile,cell_area_um2,2014.43
+oic_tile,cell_area_um2,2019.42
 oic_tile,core_area_um2,2964.99
 oic_tile,die_area_um2,3233.26
 oic_tile,excepted_endpoints,0
 oic_tile,exceptions,1
-oic_tile,hold_slack_ns,0.008824
+oic_tile,hold_slack_ns,0.005757
 oic_tile,period_ns,0.8
-oic_tile,power_mw,3.48783
-oic_tile,setup_slack_ns,0.014939
+oic_tile,power_mw,3.80803
+oic_tile,setup_slack_ns,0.014961
 oic_tile,synth_cells,9857
 oic_tile,timed_endpoints,11488
-oic_tile,wire_length_um,63489.8
+oic_tile,wire_length_um,63923.9
 oic_top,bench_cycles,15215
 oic_top,bench_samples_per_cycle,8
 oic_top,bench_window_end_ns,12138
 oic_top,bench_window_start_ns,8862
-oic_top,cell_area_um2,6091.92
+oic_top,cell_area_um2,5919.19
 oic_top,core_area_um2,38954.3
 oic_top,die_area_um2,71145.7
 oic_top,excepted_endpoints,14912
 oic_top,exceptions,11
-oic_top,hold_slack_ns,0.005718
+oic_top,hold_slack_ns,0.007587
 oic_top,max_delays_ns,14.8
 oic_top,period_ns,0.8
-oic_top,power_mw,137.29
-oic_top,setup_slack_ns,0.018833
+oic_top,power_mw,139.471
+oic_top,setup_slack_ns,0.02694
 oic_top,synth_cells,29562
 oic_top,timed_endpoints,43506
-oic_top,wire_length_um,578119
+oic_top,wire_length_um,572731
