@@ -246,7 +246,9 @@ hold_part = $(if $(filter $(CHECK_TOP),$(1)),top,block)
 .PHONY: check-hold-margin
 check-hold-margin: $(foreach level,$(CHECK_LEVELS),$(foreach corner,$(FLAT_CORNERS),check-hold-margin-$(level)-$(corner)))
 
-$(HOLD_CHECKS)/flat-%.tsv: $$(call check_own,$$(FLAT_INPUTS) $$(FLAT_LIBS_$$*))
+# The table is a file of its own, so it is made again whenever a layout's netlist or parasitics
+# are newer than it; a missing one fails below.
+$(HOLD_CHECKS)/flat-%.tsv: $$(call check_own,$$(FLAT_INPUTS) $$(FLAT_LIBS_$$*)) $$(wildcard $$(FLAT_INPUTS))
 	@$(call check_require,$(FLAT_INPUTS))
 	mkdir -p $(HOLD_CHECKS)
 	$(call flat_environment,$*) SIGNOFF_MODE=func HOLD_VIEW=flat HOLD_CORNER=$* HOLD_ENDPOINTS=$@ \
