@@ -350,6 +350,31 @@ are reported against the plan's size.
      - Hold at the top's inputs must pass in both sign-off and flat timing.
      - Flat hold at SS and FF on every input of the top, and the top's
        sign-off hold.
+   * - G6
+     - serious
+     - The global routes' estimate reads the wire from a top input pin to
+       its port buffer, up to 112 um long, about 20 ps slower at FF than the
+       extraction, so the repair at global route saw +29 ps where the routed
+       top had +13 ps, and a 20 ps margin bought 1.9 ps of input hold for
+       3,114 buffers.
+     - The ECO stage reads the constraints again on the extracted wires and
+       pads every hold end under its own margin (10 ps at the top, 3 ps at
+       the tile); the global-route margins come down to 10 and 4 ps.
+     - Hold at FF by class at both levels' sign-off and in flat timing
+       (``make hold-classes``), runs 93 to 95: inputs +9.1 ps at the top and
+       +10.1 ps flat, no longer the thinnest class (record *Release 2.0
+       closure*).
+   * - G7
+     - minor
+     - The locked bench's coefficient model can retire the version of a
+       master word that stood when a register read was granted while the
+       read is in flight, so the held update fails 8 of 40 seeds at 800 ps
+       on a correct design.
+     - A patch to the model keeps the versions standing at the read's
+       request; the bench stays locked until its next renewal.
+     - ``make test-bench-patch``: the locked bench fails seed 2, the patched
+       one passes the 8 seeds and seeds 1 to 8 of both update runs at 800
+       and 888.9 ps, and fails on a flipped and a stale register read.
 
 
 Proofs of the limit monitor's rules

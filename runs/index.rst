@@ -909,7 +909,7 @@ its cell count where the stage gave no area.
      - 0
      - +3.8
      - 0
-     - 0
+     - 2 (same grid as run 88; report not kept)
      - 5,810.7
      - `029-release-2.0-first-pass.rst`_
    * - 88
@@ -919,7 +919,7 @@ its cell count where the stage gave no area.
      - 0
      - +5.7
      - 0
-     - 0
+     - 2
      - 6,091.9
      - `029-release-2.0-first-pass.rst`_
    * - 89
@@ -929,10 +929,70 @@ its cell count where the stage gave no area.
      - 0
      - +8.8, +5.7
      - 0
-     - 0
+     - 0, 2
      - 2,014.4 and 6,091.9
      - `029-release-2.0-first-pass.rst`_
 
+   * - 90
+     - tile, hold margins 4 ps (global route) and 3 ps (ECO), outline held, placer seed 1
+     - routed, GDS, SIGNOFF PASS under the release bars
+     - +13.8
+     - 0
+     - +5.7
+     - 0
+     - 0
+     - 2,008.0
+     - `030-release-2.0-closure.rst`_
+   * - 91
+     - top, hold margins 10 ps and 7 ps, tiles of run 90
+     - ECO stage stopped on two router violations (M6 strap 48 nm from the lower tiles)
+     - \-
+     - \-
+     - \-
+     - 0
+     - 2
+     - 5,815
+     - `030-release-2.0-closure.rst`_
+   * - 92
+     - top, tiles' grid with a 0.5 um halo
+     - routed, GDS, sign-off FAIL on record alone (cell area 3.2% under the first pass)
+     - +19.3
+     - 0
+     - +5.3
+     - 0
+     - 0
+     - 5,898.6
+     - `030-release-2.0-closure.rst`_
+   * - 93
+     - tile, placer seed 2
+     - routed, GDS, SIGNOFF PASS with the figures recorded
+     - +15.0
+     - 0
+     - +5.8
+     - 0
+     - 0
+     - 2,019.4
+     - `030-release-2.0-closure.rst`_
+   * - 94
+     - top, ECO hold margin 10 ps, tiles of run 93
+     - routed, GDS, SIGNOFF PASS with the figures recorded
+     - +26.9
+     - 0
+     - +7.6
+     - 0
+     - 0
+     - 5,919.2
+     - `030-release-2.0-closure.rst`_
+   * - 95
+     - both, clean clone of ``601eadd`` (release 2.0)
+     - make signoff SIGNOFF_FLAGS=--release, SIGNOFF PASS at both levels, checks and proofs passed, layouts equal to runs 93 and 94
+     - +15.0, +26.9
+     - 0
+     - +5.8, +7.6
+     - 0
+     - 0, 0
+     - 2,019.4 and 5,919.2
+     - `030-release-2.0-closure.rst`_
 .. _001-trial-synthesis.rst: 001-trial-synthesis.rst
 .. _002-first-placement.rst: 002-first-placement.rst
 .. _003-tile-power-grid.rst: 003-tile-power-grid.rst
@@ -962,3 +1022,4 @@ its cell count where the stage gave no area.
 .. _027-release-1.2.1.rst: 027-release-1.2.1.rst
 .. _028-speed-grade-study.rst: 028-speed-grade-study.rst
 .. _029-release-2.0-first-pass.rst: 029-release-2.0-first-pass.rst
+.. _030-release-2.0-closure.rst: 030-release-2.0-closure.rst
