@@ -261,11 +261,11 @@ check-floorplan: $(call stage_target,tile,3_place) $(call stage_target,top,3_pla
 test-check-floorplan:
 	$(PYTHON) -m unittest discover -s tests -p 'test_check_floorplan.py'
 
-# The testbench's patch of its coefficient model, on copies: the locked bench fails the held update
-# at 800 ps, the patched one passes the update runs, and fails on two wrong register reads.
-.PHONY: test-bench-patch
-test-bench-patch:
-	$(PYTHON) -m pytest -v -rA -p no:cacheprovider tests/test_bench_patch.py
+# the locked testbench's held update at 800 ps: it passes on the RTL and fails on two copies whose
+# register read of a master word is wrong (a flipped bit, the word from before the update)
+.PHONY: test-locked-bench
+test-locked-bench:
+	$(PYTHON) -m pytest -v -rA -p no:cacheprovider tests/test_locked_bench.py
 
 # The routed top against the same targets, on the final DEF that sign-off reads. Every rule of the
 # placed check runs on it: placement, utilization, rows, routing and pin layers, scan flops and

@@ -68,9 +68,9 @@ signoff_step() {
 
 # model, register map, limit monitor proofs and the checks' own tests
 # The pin order table is checked against the placed top below, since CI builds no hand-off,
-# tests/eco belongs to make test-eco, which needs a routed tile, and the bench patch's test, which
-# builds four benches, runs in the background.
-step model_tests python3 -m pytest -q tests --ignore=tests/eco --ignore=tests/test_bench_patch.py \
+# tests/eco belongs to make test-eco, which needs a routed tile, and the locked bench's test, which
+# builds three benches, runs in the background.
+step model_tests python3 -m pytest -q tests --ignore=tests/eco --ignore=tests/test_locked_bench.py \
   --deselect tests/test_handoff.py::test_interface_table_matches_pin_order
 
 # Function at both levels, with coverage and mutants. They need only the sources, so they run
@@ -78,8 +78,8 @@ step model_tests python3 -m pytest -q tests --ignore=tests/eco --ignore=tests/te
 background_step signoff_top_function signoff_step signoff/oic_top.toml build/ci/signoff_top --only lock,design,bench,coverage,mutants
 background_step signoff_tile_function signoff_step signoff/oic_tile.toml build/ci/signoff_tile --only lock,design,bench,coverage,mutants
 
-# the testbench's patch on copies of the bench and the RTL
-background_step bench_patch make test-bench-patch
+# the locked testbench on the RTL and on copies with a wrong coefficient read
+background_step locked_bench make test-locked-bench
 
 # synthesis and placement of both levels
 step layout_placed make place-tile views-tile place-top

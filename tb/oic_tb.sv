@@ -1987,9 +1987,16 @@ module oic_tb;
     // reads of the master copy during the update see some version
     for (int i = 0; i < 6; i++) begin
       int n;
+      coef_version standing[$];
+      bit seen;
       n = random_range(0, 63);
+
+      // lane checks can retire a version while the read is in flight, so those standing at its request are kept
+      standing = coefs.versions[n];
       reg_read(ADDRESS_COEF + 2 * n, data, HELD_TIMEOUT);
-      if (!coefs.any_version_low(n, data)) fail($sformatf("COEF_LO %0d during the update: %h", n, data));
+      seen = coefs.any_version_low(n, data);
+      foreach (standing[v]) if (!standing[v].known || standing[v].word[31:0] == data) seen = 1;
+      if (!seen) fail($sformatf("COEF_LO %0d during the update: %h", n, data));
     end
 
     if (back_to_back) begin

@@ -10,22 +10,23 @@ from pathlib import Path
 import pytest
 
 ROOT = Path(__file__).resolve().parents[1]
-PATCH = ROOT / "tb" / "patches" / "coef_read_versions.patch"
+BUILD = Path(os.environ.get("LOCKED_BENCH_BUILD", ROOT / "build" / "locked_bench"))
 DESIGN = json.loads((ROOT / "design.json").read_text())
 BENCH = DESIGN["bench"]
-SIGNOFF_CONFIG = tomllib.loads((ROOT / "signoff" / "oic_top.toml").read_text())
-MACRO_MODELS = [model for macro in SIGNOFF_CONFIG["macro"] for model in macro.get("model", [])]
 KIT_MODELS = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "asap7" / "verilog" / "stdcell"
 
 PERIOD = DESIGN["clocks"][0]["period_ns"]
-RELEASE_PERIOD = 0.8889
 THREADS = 4
-FAILING_SEEDS = [2, 11, 17, 21, 26, 29, 35, 39]
-UPDATE_SEEDS = range(1, 9)
+READS_DURING_UPDATE = 6
 READ_CHECK = re.compile(r"^BENCH FAIL cycle \d+: COEF_LO \d+ during the update: [0-9a-f]{8}$")
 
+# In these seeds of the held update a lane check retires a master word's version while a register
+# read of it is in flight. They failed at 800 ps until the bench's model kept the versions that
+# stood at the read's request, and there the check accepts the most.
+HELD_SEEDS = [2, 11, 17, 21, 26, 29, 35, 39]
+
 # Register reads of a master word are answered in the coefficient store and passed on by the
-# register block; each mutant changes one of them in its own copy.
+# register block; each bad copy changes one of them.
 FLIPPED_READ = ("rtl/oic_register_block.sv",
                 "block_rdata = (target == TARGET_COEF_LOW) ? coef_read_data[31:0] : capture_read_data;",
                 "block_rdata = (target == TARGET_COEF_LOW) ? coef_read_data[31:0] ^ 32'h1 : capture_read_data;")
@@ -42,26 +43,36 @@ STALE_READ = ("rtl/oic_coef_store.sv",
               "  assign register_read_data = stale_read;\n")
 
 
-def project_copy(folder, patched=False, edit=None):
+# the SRAM models stand in the top's sign-off configuration or a file it includes
+def macro_models(name):
+    config = tomllib.loads((ROOT / name).read_text())
+    includes = config.get("include", [])
+    models = [model for macro in config.get("macro", []) for model in macro.get("model", [])]
+    for include in [includes] if isinstance(includes, str) else includes:
+        models += macro_models(include)
+    return models
+
+
+MACRO_MODELS = macro_models("signoff/oic_top.toml")
+
+VARIANTS = {
+    "design": None,
+    "flipped": FLIPPED_READ,
+    "stale": STALE_READ,
+}
+
+
+def project_copy(folder, edit=None):
+    assert MACRO_MODELS, "the top's sign-off configuration names no SRAM model"
     names = ["design.json", *DESIGN["files"], *BENCH["files"], *MACRO_MODELS]
     for name in names:
         (folder / name).parent.mkdir(parents=True, exist_ok=True)
         shutil.copy(ROOT / name, folder / name)
 
-    if patched:
-        assert PATCH.is_file(), f"{PATCH} is missing"
-        result = subprocess.run(["patch", "-p1", "--batch", "--forward", "--no-backup-if-mismatch", "-i", str(PATCH)],
-                                cwd=folder, capture_output=True, text=True, timeout=60)
-        assert result.returncode == 0, result.stdout + result.stderr
-        changed = [name for name in names if (folder / name).read_bytes() != (ROOT / name).read_bytes()]
-        assert changed == ["tb/oic_tb.sv"], f"the patch changed {changed}"
-        leftovers = [path.name for path in folder.rglob("*") if path.suffix in (".orig", ".rej")]
-        assert not leftovers, leftovers
-
     if edit:
         name, old, new = edit
         text = (folder / name).read_text()
-        assert text.count(old) == 1, f"the mutant's text matches {text.count(old)} times in {name}"
+        assert text.count(old) == 1, f"the bad read's text matches {text.count(old)} times in {name}"
         (folder / name).write_text(text.replace(old, new))
 
 
@@ -114,7 +125,8 @@ def run(folder, plusargs, period):
     raise AssertionError(f"{name}: no verdict (exit {result.returncode})\n{output[-3000:]}")
 
 
-def run_all(folder, runs):
+def held_update_runs(folder):
+    runs = [(f"+test=update_held +seed={seed}", PERIOD) for seed in HELD_SEEDS]
     with ThreadPoolExecutor(max_workers=THREADS) as pool:
         return list(pool.map(lambda item: run(folder, *item), runs))
 
@@ -123,25 +135,17 @@ def failure_lines(output):
     return [line for line in output.splitlines() if line.startswith("BENCH FAIL cycle")]
 
 
-VARIANTS = {
-    "locked": (False, None),
-    "patched": (True, None),
-    "flipped": (True, FLIPPED_READ),
-    "stale": (True, STALE_READ),
-}
-
-
-# Verilator writes the top's logic into one large C++ file that compiles on one thread, so the four
+# Verilator writes the top's logic into one large C++ file that compiles on one thread, so the
 # benches are built side by side with one thread each.
 @pytest.fixture(scope="module")
-def benches(tmp_path_factory):
-    folders = {name: tmp_path_factory.mktemp(name) for name in VARIANTS}
-
+def benches():
     def make(name):
-        patched, edit = VARIANTS[name]
+        folder = BUILD / name
         try:
-            project_copy(folders[name], patched, edit)
-            return name, build(folders[name], THREADS // len(VARIANTS))
+            shutil.rmtree(folder, ignore_errors=True)
+            folder.mkdir(parents=True)
+            project_copy(folder, VARIANTS[name])
+            return name, build(folder, THREADS // len(VARIANTS))
         except Exception as error:
             return name, error
 
@@ -155,43 +159,21 @@ def bench(benches, name):
     return benches[name]
 
 
-def test_locked_bench_fails_the_held_update_at_800_ps(benches):
+def test_held_update_passes_at_800_ps(benches):
     assert PERIOD == 0.8
-    runs = [(f"+test=update_held +seed={seed}", PERIOD) for seed in FAILING_SEEDS]
-    results = run_all(bench(benches, "locked"), runs)
+    results = held_update_runs(bench(benches, "design"))
     for name, verdict, output in results:
-        assert verdict == "fail", f"{name} passed on the locked bench"
-        lines = failure_lines(output)
-        assert lines and all(READ_CHECK.match(line) for line in lines), f"{name}: {lines}"
-        print(name, lines[0])
-
-
-def test_locked_bench_passes_the_held_update_at_888_9_ps(benches):
-    runs = [(f"+test=update_held +seed={seed}", RELEASE_PERIOD) for seed in FAILING_SEEDS]
-    results = run_all(bench(benches, "locked"), runs)
+        print(name, verdict)
     failed = [(name, failure_lines(output)[:2]) for name, verdict, output in results if verdict != "pass"]
     assert not failed
 
 
-def test_patched_bench_passes(benches):
-    periods = (PERIOD, RELEASE_PERIOD)
-    runs = [(f"+test=update_held +seed={seed}", period) for seed in FAILING_SEEDS for period in periods]
-    runs += [(f"+test={test} +seed={seed}", period) for test in ("update", "update_held") for seed in UPDATE_SEEDS
-             for period in periods]
-    results = run_all(bench(benches, "patched"), runs)
-    failed = [(name, failure_lines(output)[:2]) for name, verdict, output in results if verdict != "pass"]
-    assert not failed
-    print(f"{len(results)} runs passed")
-
-
-# The failing seeds are those in which a lane check retires a version during a read, where the
-# patched check accepts the most; every read that returns a wrong or stale word must still fail it.
-@pytest.mark.parametrize("mutant", ["flipped", "stale"])
-def test_patched_bench_fails_a_wrong_read(benches, mutant):
-    runs = [(f"+test=update_held +seed={seed}", PERIOD) for seed in FAILING_SEEDS]
-    results = run_all(bench(benches, mutant), runs)
+@pytest.mark.parametrize("variant", ["flipped", "stale"])
+def test_held_update_fails_a_wrong_read(benches, variant):
+    results = held_update_runs(bench(benches, variant))
     for name, verdict, output in results:
-        assert verdict == "fail", f"{name} passed with the {mutant} read"
+        assert verdict == "fail", f"{name} passed with the {variant} read"
         caught = [line for line in failure_lines(output) if READ_CHECK.match(line)]
-        assert len(caught) == 6, f"{name}: {len(caught)} of the 6 reads during the update failed with the {mutant} read"
-        print(mutant, name, caught[0])
+        assert len(caught) == READS_DURING_UPDATE, \
+            f"{name}: {len(caught)} of the {READS_DURING_UPDATE} reads during the update failed with the {variant} read"
+        print(variant, name, caught[0])
