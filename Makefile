@@ -29,9 +29,9 @@ flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 results = build/$(1)/flow/results/asap7/$(1)/base
 final = build/$(1)/flow/results/asap7/$(1)/eco
 floorplan_scripts_oic_tile := $(addprefix flow/scripts/,scan_cells.tcl scan_replace.tcl pins.tcl \
-	tile_outline.tcl tile_pins.tcl tile_pdn.tcl tapcell.tcl)
+	tile_outline.tcl tile_pins.tcl tile_pdn.tcl tapcell.tcl spare_cells.tcl)
 floorplan_scripts_oic_top := $(addprefix flow/scripts/,scan_cells.tcl scan_replace.tcl pins.tcl \
-	top_layout.tcl top_outline.tcl top_pins.tcl top_macros.tcl top_pdn.tcl tapcell.tcl) $(LAYOUT_TOOL_SETTINGS_FILES)
+	top_layout.tcl top_outline.tcl top_pins.tcl top_macros.tcl top_pdn.tcl tapcell.tcl spare_cells.tcl) $(LAYOUT_TOOL_SETTINGS_FILES)
 place_scripts_oic_tile := $(addprefix flow/scripts/,pins.tcl registers.tcl bit_slices.tcl scan_stitch.tcl)
 place_scripts_oic_top := $(addprefix flow/scripts/,pins.tcl registers.tcl top_layout.tcl top_registers.tcl scan_stitch.tcl \
 	scan_enable_tree.tcl)

@@ -26,7 +26,8 @@ $(addprefix tile-seed-,$(TILE_SEEDS)): tile-seed-%:
 	rm -rf $(call seed_dir,$*) && mkdir -p $(call seed_results,$*)
 	cp build/oic_tile/synth/oic_tile.v $(call seed_results,$*)/1_2_yosys.v
 	cp build/oic_tile/synth/oic_tile.sdc $(call seed_results,$*)/1_2_yosys.sdc
-	$(call seed_flow,$*) do-1_synth do-floorplan do-place do-cts do-5_1_grt
+	$(call seed_flow,$*) do-1_synth
+	$(call seed_flow,$*) do-floorplan do-place do-cts do-5_1_grt
 	$(call seed_report,$*,5_1_grt)
 	$(call seed_flow,$*) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc do-finish
 	grep -h 'Number of violations' $(call seed_logs,$*)/5_2_route.log | tail -1

@@ -3,18 +3,18 @@ oic_tile,bench_cycles,15215
 oic_tile,bench_samples_per_cycle,8
 oic_tile,bench_window_end_ns,12138
 oic_tile,bench_window_start_ns,8862
-oic_tile,cell_area_um2,2019.42
+oic_tile,cell_area_um2,2038.3
 oic_tile,core_area_um2,2964.99
 oic_tile,die_area_um2,3233.26
 oic_tile,excepted_endpoints,0
 oic_tile,exceptions,1
-oic_tile,hold_slack_ns,0.005757
+oic_tile,hold_slack_ns,0.00501
 oic_tile,period_ns,0.8
-oic_tile,power_mw,3.80803
-oic_tile,setup_slack_ns,0.014961
+oic_tile,power_mw,3.66562
+oic_tile,setup_slack_ns,0.019096
 oic_tile,synth_cells,9857
-oic_tile,timed_endpoints,11488
-oic_tile,wire_length_um,63923.9
+oic_tile,timed_endpoints,11614
+oic_tile,wire_length_um,63227.2
 oic_top,bench_cycles,15215
 oic_top,bench_samples_per_cycle,8
 oic_top,bench_window_end_ns,12138

@@ -25,6 +25,16 @@ export IO_CONSTRAINTS = $(FLOW_SCRIPTS_DIR)/tile_pins.tcl
 export TAPCELL_TCL = $(FLOW_SCRIPTS_DIR)/tapcell.tcl
 export PDN_TCL = $(FLOW_SCRIPTS_DIR)/tile_pdn.tcl
 
+# Spare clusters of 12 cells on a grid of 7 by 3 over the core, about 2% of the routed cells:
+# 12.7 by 11.2 um apart, so that no cell is more than 12 um (Manhattan) from the centre of a
+# cluster. They are placed after the taps and before the bit slices, which find free sites
+# around them, and the clusters stay clear of the two spine rows and the east column.
+export POST_TAPCELL_TCL = $(FLOW_SCRIPTS_DIR)/spare_cells.tcl
+export SPARE_PATTERN = grid
+export SPARE_GRID = 7 3
+export SPARE_REACH = 5
+export SPARE_CLOCK = clk_core
+
 # routing layers; the top routes over the tile on M7
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
@@ -33,9 +43,11 @@ export MAX_ROUTING_LAYER = M6
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS_DIR)/bit_slices.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS_DIR)/scan_stitch.tcl
 export PLACE_DENSITY = 0.66
-# Of the three placer seeds of the first full pass, the second left the chain stage the most
-# slack once routed (+11.0 ps, against +8.4 ps for the first and the third).
-export GLOBAL_PLACEMENT_ARGS = -random_seed 2
+# With the spare clusters in, the third of three placer seeds gave both the most setup slack
+# once routed (+12.9 ps in the flow's extraction, against +11.4 and +8.2 ps for the first and the
+# second) and the smallest clock tree (212 buffers, against 248 and 231), so no setup is bought
+# with clock power.
+export GLOBAL_PLACEMENT_ARGS = -random_seed 3
 
 # clock tree
 # One tree from the clock pin on the spine edge, LVT buffers so that the SLVT share stays for the
@@ -54,11 +66,11 @@ export LEVEL_SDC = $(SDC_FILE)
 # estimate to sign-off on paths from registers and macros (3.2 ps on the first tile at 800 ps,
 # make check-hold-margin), rounded up. Inputs are left to the ECO stage, because the estimate
 # reads their wire from the pin about 10 ps slower than the extraction. The ECO pads every end
-# under its own margin on the extracted wires, the largest loss from its timing to sign-off's
-# (2.15 ps), rounded up.
+# under its own margin on the extracted wires, at least the largest loss of any class of path from
+# its timing to sign-off's (4.33 ps on inputs at release 2.0, make check-hold-margin), rounded up.
 export SETUP_SLACK_MARGIN = 10
 export HOLD_SLACK_MARGIN = 4
-export ECO_HOLD_SLACK_MARGIN = 3
+export ECO_HOLD_SLACK_MARGIN = 5
 
 # finishing; the typical corner serves the tile's typical timing view
 export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES)

@@ -39,6 +39,21 @@ export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS_DIR)/top_macros.tcl
 export TAPCELL_TCL = $(FLOW_SCRIPTS_DIR)/tapcell.tcl
 export PDN_TCL = $(FLOW_SCRIPTS_DIR)/top_pdn.tcl
 
+# Spare clusters of 12 cells over the spine on a lattice of pitch 22 um, whole within 120 um of
+# the west edge, where the LMS unit, the register bridge and the limit monitor are, and half
+# elsewhere, plus one beside each group of chain pins that the hop registers serve. A cluster
+# that falls on a memory goes to the nearest free place within 20 um. With the lattice's outer
+# rows 8 to 10 um inside the spine, cells at its edges stood 31 um from a cluster; they now run
+# along the edges.
+export POST_TAPCELL_TCL = $(FLOW_SCRIPTS_DIR)/spare_cells.tcl
+export SPARE_PATTERN = spine
+export SPARE_PITCH = 22
+export SPARE_DENSE_WIDTH = 120
+export SPARE_NEAR_PINS = 4 chain_in_ps 3 chain_out_ps 7 chain_out_ps
+export SPARE_PIN_OFFSET = 8
+export SPARE_REACH = 20
+export SPARE_CLOCK = clk_core
+
 # signals on M1 to M7; M8 and M9 carry power
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7

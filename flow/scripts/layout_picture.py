@@ -169,6 +169,7 @@ else:
     sram_layer = layer(0x8fd18f, 0x1b6e20, 3)
 fixed_layer = layer(0xe6007e, 0xe6007e)
 group_layer = layer(0xe6007e, 0xe6007e, 3, 1)
+spare_layer = layer(0xff8c00, 0x8a4b00, 2)
 
 top.shapes(die_layer).insert(die)
 
@@ -176,8 +177,13 @@ top.shapes(die_layer).insert(die)
 tiles = []
 srams = []
 groups = {}
+spares = {}
 for name, master, status, box in components:
     kind = classes.get(master, "")
+    if name.startswith("spare_"):
+        cluster = name.split("_")[1]
+        spares[cluster] = spares.get(cluster, pya.DBox()) + box
+        continue
     if kind.startswith("BLOCK"):
         if re.search("ram|regfile", master, re.IGNORECASE):
             srams.append((name, box))
@@ -196,6 +202,11 @@ for name, master, status, box in components:
 
 # Text keeps one pixel size whatever the die, so that it reads at half the picture's width.
 scale = width_pixels / (die.width() * 1.04)
+
+# spare clusters drawn at least 12 pixels high, so that they show at any scale
+for box in spares.values():
+    grow = max(0.0, (12 / scale - box.height()) / 2)
+    top.shapes(spare_layer).insert(box.enlarged(grow, grow))
 font = pya.QFont("DejaVu Sans")
 font.setPixelSize(26)
 large_font = pya.QFont("DejaVu Sans")
@@ -292,7 +303,8 @@ image = view.get_image_with_options(width_pixels, layout_pixels, 0, 2, 0, canvas
 
 # legend rows under the layout
 legend = [(tile_layer, "lane tile" + (", top-level wires only" if routed else "")), (sram_layer, "SRAM macro (label.u_macro)"),
-          (cell_layer, "standard cell"), (fixed_layer, "FIXED standard cell, grouped by name")]
+          (cell_layer, "standard cell"), (fixed_layer, "FIXED standard cell, grouped by name"),
+          (spare_layer, "spare cluster (spare_*), drawn enlarged")]
 legend = [(index, text) for index, text in legend if not top.shapes(index).is_empty()]
 if routed:
     legend.append((None, "signal track use, %s" % ", ".join(sorted(routing, key=lambda name: int(name[1:])))))
