@@ -24,7 +24,7 @@ check_final = build/$(1)/flow/results/asap7/$(1)/eco
 .SECONDEXPANSION:
 
 .PHONY: checks
-checks: check-scan check-xprop check-flat-timing check-ir-budget check-vt-share check-clocks
+checks: check-scan check-xprop check-flat-timing check-ir-budget check-vt-share check-clocks check-spares
 
 # inputs of each stage
 ifeq ($(CHECK_STAGE),placed)
@@ -229,13 +229,16 @@ $(CHECKS)/cell_classes/%.tsv: check-placed-inputs scripts/cell_classes.tcl
 	    scripts/cell_classes.tcl > $(basename $@).log 2>&1 || { tail -5 $(basename $@).log; exit 1; }; }
 
 # change of hold slack per endpoint from each level's last hold repair, the global route estimate,
-# to sign-off's timing and to flat timing, and the hold margin that it gives
+# to sign-off's timing and to flat timing, and the hold margin that it gives; then the loss of each
+# class of path from the ECO stage's timing, the final layout with the flow's parasitics, to
+# sign-off's, which the ECO stage's margin must cover
 HOLD_CHECKS = $(CHECKS)/hold
 HOLD_WINDOW ?= 20
 HOLD_SIGNOFF ?= build/signoff
 hold_level = $(word 1,$(subst -, ,$*))
 hold_corner = $(word 2,$(subst -, ,$*))
 hold_margin = $(shell sed -n 's/^export HOLD_SLACK_MARGIN = //p' flow/$(1)/config.mk)
+eco_hold_margin = $(shell sed -n 's/^export ECO_HOLD_SLACK_MARGIN = //p' flow/$(1)/config.mk)
 hold_upper = $(if $(filter ff,$(1)),FF,SS)
 hold_views = $(if $(filter $(CHECK_TOP),$(2)),build/$(CHECK_BLOCK)/views/$(CHECK_BLOCK)_$(1).lib)
 # the flow times with the kit's own sequential Liberty, sign-off and flat timing with the run-time copies
@@ -276,4 +279,26 @@ check-hold-margin-%: $$(HOLD_CHECKS)/flat-$$(hold_corner).tsv $$(call check_libs
 	    --margin $(call hold_margin,$(hold_level)) --window $(HOLD_WINDOW) \
 	    --repair $(HOLD_CHECKS)/$*-repair.tsv --signoff $(HOLD_CHECKS)/$*-signoff.tsv --alone $(HOLD_CHECKS)/$*-alone.tsv \
 	    --flat $(HOLD_CHECKS)/flat-$(hold_corner).tsv --part $(call hold_part,$(hold_level)) --changes $(HOLD_CHECKS) \
-	    > $(HOLD_CHECKS)/$*.txt; status=$$?; cat $(HOLD_CHECKS)/$*.txt; exit $$status
+	    > $(HOLD_CHECKS)/$*.txt; status=$$?; cat $(HOLD_CHECKS)/$*.txt; test $$status = 0
+	$(PYTHON) scripts/eco_hold_loss.py --level $(hold_level) --corner $(hold_corner) \
+	    --margin $(call eco_hold_margin,$(hold_level)) $(if $(filter $(CHECK_TOP),$(hold_level)),--tile-copies) \
+	    --eco $(HOLD_CHECKS)/$*-alone.tsv --signoff $(HOLD_CHECKS)/$*-signoff.tsv > $(HOLD_CHECKS)/$*-eco.txt; \
+	    status=$$?; cat $(HOLD_CHECKS)/$*-eco.txt; exit $$status
+
+# spare cells of each level: clusters and roles, tie nets, open outputs, scan links, and the
+# largest distance from a standard cell to the nearest spare of each function
+SPARE_DISTANCE_oic_tile = 15
+SPARE_DISTANCE_oic_top = 25
+
+.PHONY: check-spares test-check-spares
+check-spares: test-check-spares $(addprefix check-spares-,$(CHECK_LEVELS))
+
+check-spares-%:
+	@$(call check_require,$(call check_def,$*) $(CHECK_LEFS) $(CHECK_LEFS_$*))
+	mkdir -p $(CHECKS)/spares
+	@$(PYTHON) scripts/check_spares.py --level $* --def $(call check_def,$*) $(addprefix --lef ,$(CHECK_LEFS) $(CHECK_LEFS_$*)) \
+	    --max-distance $(SPARE_DISTANCE_$*) --table $(CHECKS)/spares/$*.rst > $(CHECKS)/spares/$*.log; \
+	    status=$$?; grep -v "^spares: $*: spare_" $(CHECKS)/spares/$*.log; exit $$status
+
+test-check-spares:
+	$(PYTHON) -m pytest -q tests/test_check_spares.py
