@@ -438,6 +438,9 @@ $(foreach level,$(LEVELS),$(eval $(call handoff_rules,$(level))))
 handoff: $(foreach level,$(LEVELS),$(call stamp,$(level),handoff))
 	ls -l $(handoff)/*
 
+# the metal-only rehearsals of spare cells at both levels, on copies of the routed levels
+include rehearsals.mk
+
 # the tile's layout with other placer seeds, and its path groups
 include seeds.mk
 

@@ -372,9 +372,10 @@ are reported against the plan's size.
        on a correct design.
      - A patch to the model keeps the versions standing at the read's
        request; the bench stays locked until its next renewal.
-     - ``make test-bench-patch``: the locked bench fails seed 2, the patched
-       one passes the 8 seeds and seeds 1 to 8 of both update runs at 800
-       and 888.9 ps, and fails on a flipped and a stale register read.
+     - ``make test-bench-patch`` at release 2.0: the locked bench failed
+       seed 2, the patched one passed the 8 seeds and seeds 1 to 8 of both
+       update runs at 800 and 888.9 ps. The change was taken into the lock
+       for release 2.1, where ``make test-locked-bench`` covers it (H5).
 
 
 Proofs of the limit monitor's rules
@@ -454,3 +455,77 @@ The proofs do not reach the routed netlist, which sign-off compares with the
 RTL. Of the register reset they show only that it stays out of the monitor's
 reset. What it does to an access in the bridge and the register block is left
 to the bench.
+
+
+Release 2.1
+===========
+
+The spare cells of release 2.1 change the layout of both levels and add a
+procedure for metal-only changes, so they had the same review. One
+independent pass read the specification, the plan with the spare cells and
+their rehearsals, release 2.0's closure record and the locked files, and
+worked cases through the clusters, the scan chains, the hold margins, the
+rehearsals' sign-off and the bench's renewal.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 33 30 24
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - H1
+     - serious
+     - Spare flops kept off the scan chains and counted apart by the scan
+       check would let the rehearsal's sticky ``LIMIT_EVENTS[30]`` become a
+       functional register on no chain, which full scan forbids, and no
+       check would notice.
+     - Spare flops are scan flops on ``clk_core``'s free-running branch with
+       tied data, stitched by location into the nearest ``clk_core`` chain
+       as ordinary links. The scan check has no exception for them.
+     - Scan shift through all 4 tile and 48 top chains with the 42 and 144
+       spare flops in them (``make check-scan``), and through the top
+       rehearsal's netlist, in which the used spare flop stays in its chain
+       (``make rehearsals``).
+   * - H2
+     - minor
+     - A tile ECO hold margin of 3 ps against a measured loss of 3.51 ps
+       would let an input padded to +3 ps read under zero at sign-off.
+     - Each ECO margin is at least the worst loss of any class from the ECO
+       stage's timing to sign-off's. The tile's margin is 5 ps, over the
+       4.33 ps that release 2.0's inputs lost in a 30 ps window. Each class
+       is compared with release 2.0, and a loss of more than 3 ps is traced.
+     - ``make check-hold-margin`` (losses by class against the ECO margin)
+       and ``make hold-classes`` at both levels and flat, record *Release
+       2.1 spare cells*.
+   * - H3
+     - minor
+     - A rehearsal that bounds only the four cell figures would pass a change
+       whose router also moves neighbours and clock trunks and rewrites many
+       metal layers.
+     - A ``nets_rerouted`` goal is written into each rehearsal's
+       configuration before its first run, and the record names the metal
+       layers that changed.
+     - The rehearsals' frozen check and goals, and the changed layers that
+       ``scripts/changed_layers.py`` reports.
+   * - H4
+     - minor
+     - Spares written into the RTL would be taken apart by the floorplan's
+       tie-fanout repair, which gives each tied pin its own tie cell (about
+       20 a cluster, 1.5% more cells in the tile).
+     - Spares enter in the flow after the floorplan's tie repair and before
+       global placement, with one tie-high and one tie-low cell a cluster.
+     - ``make check-spares``: 12 cells and 2 tie cells in every cluster, every
+       tied input on its own cluster's tie net.
+   * - H5
+     - minor
+     - With the bench's model change locked, the test that applies its patch
+       and expects the 8 seeds to fail on the bench without it fails on every
+       landing.
+     - The patch and its test are retired with the lock's renewal. A test of
+       the locked bench takes their place.
+     - ``make test-locked-bench`` in CI: the held update passes at 800 ps with
+       seeds 2, 11, 17, 21, 26, 29, 35 and 39, and fails on a flipped and on
+       a stale register read.

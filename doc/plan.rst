@@ -1074,14 +1074,15 @@ can go metastable in functional mode.
 
 The chain counts are package constants. ``TILE_SCAN_CHAINS`` is 4, which at
 the 2,234 flops of the tile with the retimed adders at B = 4 (2,092 before
-them) gives at most 559 flops a chain.
+them) and its 42 spare flops gives 569 flops a chain.
 ``TOP_OWN_SCAN_CHAINS`` is 16, which gives fewer than 500 flops a chain for
 the top's own flops, estimated at about 7,000 at B = 4. ``TOP_SCAN_CHAINS`` is
 48, the tiles' 32 and the top's 16. The flow gives every clock domain of the
 top at least one of its own chains and shares the rest in proportion to the
 flops, so the ``clk_reg`` domain has a chain of its own. The floorplan check
 fails a chain of more than 600 flops. The limit monitor's flops are stitched
-with the top's other ``clk_core`` flops.
+with the top's other ``clk_core`` flops, and the spare flops of both levels
+with the ``clk_core`` flops around them.
 
 Chains are stitched by location after placement and reordered once the clock
 tree is built, so that the flops of one clock leaf follow each other and the
@@ -1305,9 +1306,10 @@ An ECO consists of three parts:
   the patch: the changed RTL is synthesized, the fan-in cones of the changed
   registers are copied into the database by register name (gate and net names
   differ between the two netlists), and gates left without loads are removed.
-  The design carries no spare cells, so a functional change adds cells and
-  cannot be metal-only. The script's database goes to the flow's final steps as
-  a flow variant named after the ECO, so the frozen variant stays as it was.
+  A metal-only change instead rewires spare cells (see *Spare cells*) and
+  adds, removes, moves and resizes nothing. The script's database goes to the
+  flow's final steps as a flow variant named after the ECO, so the frozen
+  variant stays as it was.
 - A separate sign-off configuration for each level that the ECO touches
   (``signoff/oic_tile-NAME.toml``, for example). It includes the level's locked
   limits file unchanged, reads the ECO variant's DEF and GDS, and for a
@@ -1333,10 +1335,101 @@ The kinds that the ``[frozen]`` table keeps depend on the change.
    * - Functional change
      - ports, pins, pin order, outline; registers keep their names
      - logic and placement
+   * - Metal-only change on spare cells
+     - base layers (every cell and fill cell in its place), pins, pin order,
+       outline
+     - logic and the metal layers
 
-``make signoff`` runs each ECO after the frozen build of its level and signs
-off both configurations. Misses of the ECO stand in the pending list under
-the name of its configuration.
+An ECO that is part of a release runs in ``make signoff`` after the frozen
+build of its level, and both configurations are signed off. Misses of the ECO
+stand in the pending list under the name of its configuration.
+
+Spare cells
+-----------
+
+Both levels carry spare cells in their base layers, so that a fix found after
+the base layers are made can be made in the metal layers alone. The floorplan
+step places them after the taps and before global placement
+(``flow/scripts/spare_cells.tcl``), in clusters of twelve cells, FIXED, so
+that the placer works around them and their places stay the same from run to
+run. They are not in the RTL, because synthesis would remove them and the
+floorplan's tie repair would give every tied pin a tie cell of its own.
+
+.. list-table:: A spare cluster
+   :header-rows: 1
+   :widths: 18 30 52
+
+   * - Role
+     - Cell (LVT)
+     - Pins
+   * - ``nand2``, ``nor2``
+     - NAND2x2, NOR2x2
+     - inputs on the cluster's low and high tie
+   * - ``inv0``, ``inv1``
+     - INVx2
+     - input on the low and the high tie
+   * - ``buf``
+     - BUFx4
+     - input on the low tie
+   * - ``xor2``
+     - XOR2x2
+     - inputs on the high tie
+   * - ``aoi21``, ``oai21``
+     - AOI21x1, OAI21x1
+     - inputs on the low and the high tie
+   * - ``flop0``, ``flop1``
+     - SDFHx1
+     - D on the low tie, CLK on ``clk_core`` ahead of every clock gate, SE on
+       ``scan_en``, SI and QN in a scan chain
+   * - ``tielo``, ``tiehi``
+     - TIELOx1, TIEHIx1
+     - drive ``spare_NN_low`` and ``spare_NN_high``
+
+Every instance is named ``spare_NN_ROLE`` after its cluster. Gate outputs
+are open. The kit has no multiplexer cell, and an AOI21 with an inverter
+serves a fix that needs one. The gates and tie cells are ``dont_touch``, so
+that repair leaves them alone. The flops are not, because the tree builder
+stops on a sink that is ``dont_touch``, and they are ordinary sinks of the
+clock tree, balanced with their neighbours. The chains take them by location
+like any other ``clk_core`` flop, so a flop that a fix takes into use is
+already scanned, and the scan shift check covers every spare flop.
+
+.. list-table:: Spare clusters
+   :header-rows: 1
+   :widths: 16 42 14 14 14
+
+   * - Level
+     - Pattern
+     - Clusters
+     - Cells
+     - Largest distance
+   * - Tile
+     - grid of 7 by 3 over the core
+     - 21
+     - 252
+     - 15 um
+   * - Top
+     - lattice of pitch 22 um over the spine, doubled within 120 um of the
+       west edge, and one beside each group of hop pins
+     - 72
+     - 864
+     - 25 um
+
+The largest distance is the bound on the Manhattan distance from any
+standard cell of the level (at the top, of the spine) to the nearest spare of
+each function, which ``make check-spares`` measures on the routed layout. On
+the top's lattice the points stand 44 um apart in a row and the rows at most
+22 um apart, offset by half a row, with the outer rows on the spine's edges.
+A lattice point that falls on a memory moves to the nearest free place
+within 20 um, and is dropped if no row lies that close.
+
+A metal-only change uses the spares of the cluster nearest to the logic that
+it changes. Its inputs come off the tie nets, its new nets are routed in the
+metal layers, and the cells, fill and base layers stay as they are. Each
+level has one rehearsed change of this kind, ``eco/limit_saturation`` at the
+top and ``eco/tile_first_block`` in the tile, each with its own sign-off
+configuration. ``make rehearsals`` builds and signs off both on copies of the
+routed levels. They are not part of the released function.
 
 
 Release history
