@@ -2,7 +2,7 @@
 # settings, through routing and extraction, for the spread of its routed timing. Each seed has its
 # own build folder and keeps no stage keys: it is a measurement, not part of a release. Neither
 # target builds a stage of its own level, so a thread count given here cannot start one.
-TILE_SEEDS ?= 2 3
+TILE_SEEDS ?= 1 2
 SEED_CORES ?= 4
 seed_dir = build/seeds/oic_tile_seed$(1)
 seed_results = $(call seed_dir,$(1))/flow/results/asap7/oic_tile/base

@@ -993,6 +993,47 @@ its cell count where the stage gave no area.
      - 0, 0
      - 2,019.4 and 5,919.2
      - `030-release-2.0-closure.rst`_
+   * - 96
+     - both, spare cells, tile placer seed 2, top lattice inside the spine
+     - routed; spare check failed at the top (31.0 um from a spare, limit 25)
+     - +8.2 (tile, flow extraction)
+     - 0
+     - +4.4 (tile, flow extraction)
+     - 0
+     - 0, 0
+     - 2,031 and 5,968
+     - `031-release-2.1-spare-cells.rst`_
+   * - 97
+     - tile, spare cells, seed 3, ECO hold margin 5 ps (seeds 1 and 3 tried to routing)
+     - sign-off, SIGNOFF PASS, figures recorded
+     - +19.1
+     - 0
+     - +5.0
+     - 0
+     - 0
+     - 2,038.3
+     - `031-release-2.1-spare-cells.rst`_
+   * - 98
+     - top, spare lattice on the spine's edges, on run 97's views
+     - sign-off, SIGNOFF PASS, figures recorded, every project check passed
+     - +19.1
+     - 0
+     - +8.6
+     - 0
+     - 0
+     - 6,027.9
+     - `031-release-2.1-spare-cells.rst`_
+   * - 99
+     - both, metal-only rehearsals on runs 97 and 98
+     - sign-off of each rehearsal, SIGNOFF PASS, figures recorded; 16 and 18 nets rerouted, no cell changed
+     - +21.7, +19.1
+     - 0
+     - +5.3, +8.6
+     - \-
+     - 0, 0
+     - 2,038.3 and 6,027.9
+     - `031-release-2.1-spare-cells.rst`_
+
 .. _001-trial-synthesis.rst: 001-trial-synthesis.rst
 .. _002-first-placement.rst: 002-first-placement.rst
 .. _003-tile-power-grid.rst: 003-tile-power-grid.rst
@@ -1023,3 +1064,4 @@ its cell count where the stage gave no area.
 .. _028-speed-grade-study.rst: 028-speed-grade-study.rst
 .. _029-release-2.0-first-pass.rst: 029-release-2.0-first-pass.rst
 .. _030-release-2.0-closure.rst: 030-release-2.0-closure.rst
+.. _031-release-2.1-spare-cells.rst: 031-release-2.1-spare-cells.rst
