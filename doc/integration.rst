@@ -16,52 +16,80 @@ function in Escalante-OIC plan.
 Releases
 ========
 
-Two releases serve two grades of the chip. Both have the same ports, register
-map, pin order, layers, supplies and latency in cycles, and a release 1.2
-driver works with both.
+Two releases serve the two grades of the chip, release 2.1 at 10 GS/s and
+release 1.2.1 at 9 GS/s. Release 2.1 replaces release 2.0, which the table
+keeps for comparison. All three have the same ports, register map, pin order,
+layers, supplies and latency in cycles, and a release 1.2 driver works with
+all of them.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 40 40
+   :widths: 19 27 27 27
 
    * - Figure
+     - Release 2.1
      - Release 2.0
      - Release 1.2.1
    * - DAC rate, ``clk_core``
      - 10 GS/s, 800 ps (1.25 GHz)
+     - 10 GS/s, 800 ps (1.25 GHz)
      - 9 GS/s, 888.9 ps (1.125 GHz)
    * - Release run
+     - run 100, commit ``RELEASE21``
      - run 95, commit ``601eadd``
      - run 81, commit ``9e52c06``
    * - Hand-off views
+     - ``make handoff`` at commit ``RELEASE21``
      - ``make handoff`` at commit ``601eadd``
      - ``make handoff`` at commit ``9e52c06``
    * - Outline
      - top 397.44 x 179.01 um, tile 90.72 x 35.64 um
+     - the same as release 2.1
      - top 395.712 x 177.12 um, tile 90.288 x 35.1 um
    * - Pin positions
      - Escalante-OIC interface, Pin order
+     - the same as release 2.1
      - the same order, with the centres of the interface document at commit
        ``9e52c06``
    * - Limit monitor
      - in the top's RTL
+     - in the top's RTL
      - functional ECO on the routed top of release 1.1
+   * - Spare cells
+     - 21 clusters in the tile, 72 at the top (Spare cells and metal-only
+       changes)
+     - none
+     - none
 
-Release 2.0 is the 10 GS/s grade and the main line. Its outline is larger and
-its pins move with it, so it cannot replace release 1.2.1 in place. Release
+Release 2.1 is the 10 GS/s grade and the main line. It is release 2.0 with
+spare cells at both levels, and it replaces release 2.0 in place. The RTL
+(unchanged since commit ``36700a4``), function, outline, pins, pin order, port
+budgets and modes are the same, and the LEF pins, supply pins and pin order
+file of its views match release 2.0's exactly. The layouts of both levels are
+new, with the spare clusters placed first and the placement, clock trees and
+hold repair built around them. Timing, power, clock arrivals, the delays of
+the hand-off constraints, the clock tree paths of the Liberty views, the drop
+and the scan chain lengths are therefore given anew in these notes. A chip
+that balanced its clock tree to release 2.0's views must balance it again to
+release 2.1's, whose clock tree paths at SS are about 11 ps shorter for
+``clk_core`` and about 33 ps shorter for ``clk_reg`` (Clocks). Release 2.0's
+figures are those of these notes at commit ``167dbf7``.
+
+The outline of releases 2.0 and 2.1 is larger than release 1.2.1's and the
+pins move with it, so neither can replace release 1.2.1 in place. Release
 1.2.1 remains the 9 GS/s chip's hand-off until that chip takes the new
 outline. It builds from its commit, and its figures are those of these notes
 at commit ``dd7bb43``, which recorded it. A netlist closed at 800 ps also
 meets 888.9 ps.
 
-The figures in the rest of this document are those of release 2.0. Its
-layouts are those of runs 93 (tile) and 94 (top). Run 95, one ``make signoff
-SIGNOFF_FLAGS=--release`` of a fresh clone of commit ``601eadd`` with an
-empty build folder, rebuilt both byte for byte (the same routed DEF and
-netlist at each level) and passed sign-off at both levels under the release
-bars, together with the project's own checks and both equivalence proofs
-(record *Release 2.0 closure*). Figures that rest on the SRAMs' generated
-views are estimates (Estimates).
+The figures in the rest of this document are those of release 2.1. Its
+layouts are those of runs 97 (tile) and 98 (top), which passed sign-off
+(``SIGNOFF PASS``, 27 checks at the tile and 29 at the top) together with the
+project's own checks and both equivalence proofs (record *Release 2.1 spare
+cells*). Run 100 is its release run, one ``make signoff
+SIGNOFF_FLAGS=--release`` of a fresh clone of commit ``RELEASE21`` with an
+empty build folder. Figures that rest on the SRAMs' generated views are
+estimates (Estimates).
 
 
 Instances
@@ -170,24 +198,24 @@ minimum output delay the early arrival negated.
      - Late
    * - ``clk_core``
      - SS
-     - ``u_coef_store.g_copy[4].data[32]``
-     - 309.498 ps
-     - 361.815 ps
+     - ``u_block_state.g_branch[0].broadcast_state[1][15]``
+     - 308.753 ps
+     - 360.018 ps
    * - ``clk_core``
      - FF
-     - ``u_lms.branch[3].u_branch.gain_change[6]``
-     - 185.266 ps
-     - 214.031 ps
+     - ``u_capture.code_write_data[58]``
+     - 183.250 ps
+     - 211.189 ps
    * - ``clk_reg``
      - SS
-     - ``u_register_bridge.held_addr[4]``
-     - 151.563 ps
-     - 177.748 ps
+     - ``u_register_bridge.held_wdata[19]``
+     - 120.153 ps
+     - 143.312 ps
    * - ``clk_reg``
      - FF
-     - ``u_register_bridge.held_wdata[1]``
-     - 87.839 ps
-     - 102.177 ps
+     - ``u_register_bridge.held_wdata[8]``
+     - 69.756 ps
+     - 82.200 ps
 
 The functional ports then carry these delays in ``oic_top_func_ss.sdc`` and
 ``oic_top_func_ff.sdc`` (the ``shift`` files give the same numbers for these
@@ -203,32 +231,32 @@ ports).
      - FF, maximum and minimum
    * - ``smp_valid``, ``smp_code``
      - input 320 ps
-     - 681.815, 309.498 ps
-     - 534.031, 185.266 ps
+     - 680.018, 308.753 ps
+     - 531.189, 183.250 ps
    * - ``thru_in_valid``, ``thru_in_data``
      - input 440 ps
-     - 801.815, 309.498 ps
-     - 654.031, 185.266 ps
+     - 800.018, 308.753 ps
+     - 651.189, 183.250 ps
    * - ``obs_valid``, ``obs_data``
      - input 400 ps
-     - 761.815, 309.498 ps
-     - 614.031, 185.266 ps
+     - 760.018, 308.753 ps
+     - 611.189, 183.250 ps
    * - ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata``
      - input 1.8 ns
-     - 1,977.748, 151.563 ps
-     - 1,902.177, 87.839 ps
+     - 1,943.312, 120.153 ps
+     - 1,882.200, 69.756 ps
    * - ``dac_valid``, ``dac_code``, ``dac_corr``
      - output 360 ps
-     - -1.815, -309.498 ps
-     - 145.969, -185.266 ps
+     - -0.018, -308.753 ps
+     - 148.811, -183.250 ps
    * - ``thru_out_valid``, ``thru_out_data``
      - output 440 ps
-     - 78.185, -309.498 ps
-     - 225.969, -185.266 ps
+     - 79.982, -308.753 ps
+     - 228.811, -183.250 ps
    * - ``reg_ack``, ``reg_rdata``
      - output 1.8 ns
-     - 1,622.252, -151.563 ps
-     - 1,697.823, -87.839 ps
+     - 1,656.688, -120.153 ps
+     - 1,717.800, -69.756 ps
 
 The input budgets assume a BUFx4_ASAP7_75t_L driving each input, and the
 output budgets a load of 10 fF on each output, about 50 um of wire to an input
@@ -241,13 +269,13 @@ The block was closed with a minimum input delay of 0 ps from the reference
 arrival on every input, so it needs no hold time from outside beyond that. An
 input launched by a ``clk_core`` or ``clk_reg`` edge must not change at the
 block's pin before that edge reaches the reference register (its early
-arrival above). The worst input hold at FF is +9.1 ps at the top's sign-off
-(``smp_code[99]`` to ``u_ingress.input_code[6][3]``, run 94) and +10.1 ps in
-flat timing (``reg_addr[15]`` to ``u_register_bridge.held_addr[15]``, runs 93
-and 94). That is all the margin that an input has for arriving early. Flat
-timing counts the budgets from the mean arrival over every register of the
-block, tiles included, and the top's sign-off from the mean over the top's own
-registers, so the two readings differ slightly.
+arrival above). The worst input hold at FF is +8.6 ps at the top's sign-off
+(run 98) and +9.1 ps in flat timing (runs 97 and 98), both from
+``smp_code[103]`` to ``u_ingress.input_code[6][7]``. That is all the margin
+that an input has for arriving early. Flat timing counts the budgets from the
+mean arrival over every register of the block, tiles included, and the top's
+sign-off from the mean over the top's own registers, so the two readings
+differ slightly.
 
 
 Clocks
@@ -257,12 +285,14 @@ Both clocks enter as ports and are buffered inside the block. ``clk_core``
 enters at the centre of the south edge and feeds the top's registers, the
 eight tile clock pins and a separate buffer at each SRAM. ``clk_reg`` enters
 on the west edge and feeds only the register bridge's front end. The
-arrivals below are the clock report's (``make check-clocks``, runs 93 and 94,
+arrivals below are the clock report's (``make check-clocks``, runs 97 and 98,
 routed and extracted), each the midpoint of a register's early and late
 arrival. They count from the input of the BUFx4_ASAP7_75t_L that the
 constraints place in front of each clock port. The flow's stage report of the
 routed top, which reads the tiles as their views, gives the top's registers
-within 0.1 ps of these figures and the tile clock pins 2.3 to 2.9 ps earlier.
+within 0.1 ps of these figures and the tile clock pins 2.0 to 2.3 ps earlier.
+The spare flops are ``clk_core`` registers like any other (Spare cells and
+metal-only changes), 144 at the top and 42 in each tile.
 
 .. list-table::
    :header-rows: 1
@@ -271,21 +301,21 @@ within 0.1 ps of these figures and the tile clock pins 2.3 to 2.9 ps earlier.
    * - Clock and sinks
      - SS
      - FF
-   * - ``clk_core``, the top's 7,086 registers
-     - 324.7 to 346.6 ps, mean 335.9 ps
-     - 191.2 to 211.6 ps, mean 199.8 ps
-   * - ``clk_core``, the tiles' 17,872 registers
-     - 313.5 to 341.2 ps
-     - 188.8 to 211.8 ps
+   * - ``clk_core``, the top's 7,230 registers
+     - 319.9 to 344.9 ps, mean 334.6 ps
+     - 184.0 to 207.3 ps, mean 197.3 ps
+   * - ``clk_core``, the tiles' 18,208 registers
+     - 313.7 to 336.9 ps
+     - 185.7 to 204.5 ps
    * - ``clk_core``, the eight tile clock pins
-     - 158.9 to 171.3 ps
-     - 96.8 to 110.3 ps
+     - 174.4 to 185.3 ps
+     - 103.9 to 113.7 ps
    * - ``clk_reg``, 87 registers
-     - 162.3 to 166.3 ps, mean 164.4 ps
-     - 94.0 to 96.5 ps, mean 95.0 ps
+     - 131.0 to 134.8 ps, mean 131.7 ps
+     - 75.3 to 80.0 ps, mean 76.0 ps
 
-The tile clock pins lie within 12.4 ps of each other at SS and 13.5 ps at FF,
-and the top's registers at the lane ports lie within 19.6 ps (SS) and 13.4 ps
+The tile clock pins lie within 10.9 ps of each other at SS and 9.8 ps at FF,
+and the top's registers at the lane ports lie within 18.4 ps (SS) and 13.2 ps
 (FF) of the mean arrival inside the tile that they serve.
 
 The Liberty views are written without the input driver, so their clock tree
@@ -300,14 +330,14 @@ paths start at the clock pin itself. For a rising clock with a transition of
      - SS, minimum and maximum
      - FF, minimum and maximum
    * - ``oic_top_func``, ``clk_core``
-     - 295.4, 343.0 ps
-     - 180.9, 213.2 ps
+     - 284.8, 331.3 ps
+     - 173.9, 203.8 ps
    * - ``oic_top_func``, ``clk_reg``
-     - 136.0, 148.3 ps
-     - 84.0, 90.2 ps
+     - 103.7, 114.6 ps
+     - 65.1, 73.5 ps
    * - ``oic_tile_func``, ``clk_core``
-     - 150.2, 176.0 ps
-     - 91.2, 107.3 ps
+     - 134.4, 157.8 ps
+     - 81.1, 95.8 ps
 
 The ``shift`` views carry the same paths. Each view holds them as a table
 over the pin's transition, from 0 to about 300 ps. Because the views start at
@@ -345,7 +375,7 @@ The reason for each length and the full lists are in Escalante-OIC plan,
 Clocks, resets and modes. At power-up both resets must stay low, with both
 clocks running and ``scan_en`` low, until each has seen its minimum number of
 cycles. They may then rise in either order. The four-state simulation
-(``make check-xprop``, runs 93 and 94) starts from unknown state in this way,
+(``make check-xprop``, runs 97 and 98) starts from unknown state in this way,
 releases each reset after exactly its minimum length, and finds ``dac_valid``
 known and low from the third ``clk_core`` edge and ``reg_ack`` from the third
 ``clk_reg`` edge, on the RTL, the synthesized netlists and the routed
@@ -364,7 +394,8 @@ Scan
 
 The block has full scan with muxed scan flops and 48 chains, which never mix
 clock domains. The chain lengths are those traced from the routed netlists of
-runs 93 and 94.
+runs 97 and 98, and they count the spare flops, which are links of the
+``clk_core`` chains (Spare cells and metal-only changes).
 
 .. list-table::
    :header-rows: 1
@@ -377,18 +408,18 @@ runs 93 and 94.
    * - Four in each tile, lane i
      - [4i+3:4i]
      - ``clk_core``
-     - 558, 559, 558, 559
+     - 569
    * - Fifteen of the top
      - [46:32]
      - ``clk_core``
-     - 471 or 472
+     - 481 or 482
    * - One of the top
      - [47]
      - ``clk_reg``
      - 87
 
-A load of all 25,034 flops takes 559 shift cycles. The scan shift simulation
-(``make check-scan``) shifted 687 cycles, the longest chain and 128 more,
+A load of all 25,514 flops takes 569 shift cycles. The scan shift simulation
+(``make check-scan``) shifted 697 cycles, the longest chain and 128 more,
 through every chain of both levels and passed. In the ``shift`` mode
 ``scan_en`` is high and both clock ports run at 10 ns (100 MHz). ``scan_in``
 and ``scan_en`` are timed with 3.0 ns of input delay and ``scan_out`` with
@@ -404,6 +435,237 @@ In the ``func`` mode ``scan_en`` must be low. ``scan_in`` then reaches only
 unselected scan inputs and has no setup check, and ``scan_out`` shows the
 functional state of each chain's last flop, which nothing outside may use.
 The scan ports stand on the east edge on M4 along the spine.
+
+
+Spare cells and metal-only changes
+==================================
+
+Both levels carry spare cells in their base layers, so that a fix found after
+the chip's base layers are made can be made in the metal layers alone. The
+floorplan step places them in clusters of twelve cells after the taps and
+before global placement (``flow/scripts/spare_cells.tcl``), FIXED, so that
+the placer works around them. Every instance is named ``spare_NN_ROLE`` after
+its cluster ``NN``, and every cell is LVT (``_ASAP7_75t_L``).
+
+.. list-table:: A spare cluster
+   :header-rows: 1
+   :widths: 18 20 8 54
+
+   * - Role
+     - Cell
+     - Cells
+     - Pins
+   * - ``nand2``
+     - NAND2x2
+     - 1
+     - A and B on the low tie
+   * - ``nor2``
+     - NOR2x2
+     - 1
+     - A and B on the high tie
+   * - ``inv0``, ``inv1``
+     - INVx2
+     - 2
+     - A on the low tie (``inv0``) or the high tie (``inv1``)
+   * - ``buf``
+     - BUFx4
+     - 1
+     - A on the low tie
+   * - ``xor2``
+     - XOR2x2
+     - 1
+     - A and B on the high tie
+   * - ``aoi21``
+     - AOI21x1
+     - 1
+     - A1, A2 and B on the low tie
+   * - ``oai21``
+     - OAI21x1
+     - 1
+     - A1, A2 and B on the high tie
+   * - ``flop0``, ``flop1``
+     - SDFHx1
+     - 2
+     - D on the low tie, CLK on ``clk_core``, SE on ``scan_en``, SI and QN
+       in a scan chain
+   * - ``tielo``, ``tiehi``
+     - TIELOx1, TIEHIx1
+     - 2
+     - drive the cluster's tie nets ``spare_NN_low`` and ``spare_NN_high``
+
+Gate outputs are open. The kit has no multiplexer cell, and an AOI21 with an
+inverter serves a fix that needs one. In the routed databases the gates, tie
+cells and tie nets are ``dont_touch``, so that no repair takes them. The
+flops are not, because the tree builder stops on a sink that is
+``dont_touch``. The netlists hold every spare as an ordinary instance, so a
+chip-level equivalence check of the block's netlists against its RTL must
+take the spares as cells that the layout adds, with ``scan_en`` held low, as
+sign-off does. The spares are counted in the cell counts, power and drop of
+these notes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 40 10 18 20
+
+   * - Level
+     - Pattern
+     - Clusters
+     - Cells
+     - Largest distance
+   * - ``oic_tile``
+     - grid of 7 by 3 over the core
+     - 21
+     - 252, 2.06% of 12,254
+     - 12.10 um (at most 15 um)
+   * - ``oic_top``
+     - lattice over the spine, denser within 120 um of the west edge, and
+       one cluster beside each group of hop pins
+     - 72
+     - 864, 2.07% of 41,780
+     - 24.52 um (at most 25 um)
+
+The largest distance is the Manhattan distance from a standard cell of the
+level to the nearest spare of a function, the largest over all cells and
+functions, as ``make check-spares`` measures it on the routed layout (runs
+97 and 98). At both levels it is set by the XOR2. Every standard cell of the
+top stands in the spine. The tables below give the spare cells of each level
+by function and the lower left corner of each cluster in the level's own
+frame, as ``scripts/check_spares.py`` writes them from the routed DEF. The
+clusters of the upper row of tiles are mirrored with the tile (Instances).
+
+.. include:: spare_clusters_oic_tile.rst
+
+.. include:: spare_clusters_oic_top.rst
+
+Spare flops
+-----------
+
+The spare flops are scan flops with their data input on the low tie. Their
+clock pins are sinks of ``clk_core``'s tree on its leaf nets, with no clock
+gate ahead of them, so a flop taken into use needs no clock wire of its own
+and is already balanced with the registers around it. SE is on the scan
+enable's tree. The chains take the spare flops by location like any other
+``clk_core`` flop: the tile's 42 lie in its four chains and the top's 144 in
+ten of its fifteen ``clk_core`` chains, and the ``clk_reg`` chain holds none.
+A flop that a change takes into use therefore stays scanned with no change
+to any chain, and the scan shift check covers every spare.
+
+SDFHx1 has only an inverting output, so a used flop's value reads inverted
+at QN. Its QN net is also its scan link and stays so, and the new logic
+branches off it. The flop has no reset pin, so a change whose register needs
+a reset puts the reset into the data logic.
+
+Metal-only changes
+------------------
+
+A metal-only change is made on a copy of the release's routed database and
+only rewires spare cells. No cell is added, removed, moved or resized, and
+the fill, base layers, pins and outline stay as the release put them. Each
+level has one rehearsed change, made on release 2.1 by ``make rehearsals``
+(run 99). The rehearsals are not part of release 2.1, whose spares are all
+unused. A change runs in these steps:
+
+#. The change to the RTL and the testbench, and to the reference model where
+   it needs one, is a patch ``eco/NAME/NAME.patch``. Make applies it with
+   ``patch -p1`` to a copy of ``rtl/``, ``tb/``, ``model/`` and
+   ``designs/`` under ``build/eco/NAME/src``, so the checkout and its locked
+   testbench stay as they are. Sign-off simulates the copy and compares the
+   changed netlist with it.
+#. Where the change reads signals that the routed netlist does not name,
+   ``scripts/find_anchors.py`` finds their nets by random simulation of the
+   routed netlist against the expressions in ``eco/NAME/anchors.spec`` and
+   writes them to ``build/eco/NAME/anchors.txt``.
+#. ``flow/scripts/spare_eco.tcl`` reads a copy of the level's routed database
+   (``build/LEVEL/flow/results/asap7/LEVEL/eco/6_final.odb``) with its
+   constraints and sources ``eco/NAME/rewire.tcl``, the change as OpenROAD
+   commands and the procedures below.
+#. The script fails if a cell was added, removed, moved or resized, or if a
+   changed net has other than one driver. It removes the wires of every net
+   whose pins changed and routes them again incrementally
+   (``global_route -start_incremental`` and ``-end_incremental``, then
+   ``detailed_route``), fails on any routing or antenna violation, and writes
+   the database as the flow variant ``NAME``. The flow's last steps write the
+   variant's netlist, parasitics, GDS and reports, and
+   ``scripts/changed_layers.py`` compares the routed wiring of the release's
+   DEF and the variant's and lists the nets and layers that changed.
+#. The change has its own sign-off configuration, ``signoff/LEVEL-NAME.toml``.
+   It includes the level's locked limits unchanged and reads the patched copy.
+   Its ``[frozen]`` table starts from the release's routed DEF and keeps
+   ``base_layers``, ``pins``, ``pin_order`` and ``outline``, and its goals
+   hold ``cells_added``, ``cells_removed``, ``cells_moved`` and
+   ``cells_resized`` at 0 and bound ``nets_rerouted`` at a figure set before
+   the first run, twice the nets whose pins the change moves.
+#. The scan shift check runs through the changed netlist (at the top with the
+   released tile's), with the used spare flop in its chain.
+
+.. list-table:: Procedures of ``rewire.tcl``
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Procedure
+     - Does
+   * - ``spare_take ROLE NEAR``
+     - returns a free spare of that role (``nand2``, ``nor2``, ``inv``,
+       ``buf``, ``xor2``, ``aoi21``, ``oai21`` or ``flop``) from the cluster
+       nearest to the instance ``NEAR`` that still has one, and marks it used
+   * - ``spare_input INSTANCE PIN NET``
+     - moves an input pin of a spare from its tie net onto ``NET``
+   * - ``spare_output INSTANCE NAME``
+     - returns a new net ``NAME`` on a spare gate's output, or a spare
+       flop's QN net, which stays its scan link
+   * - ``pin_net INSTANCE PIN``
+     - returns the net on a pin of an existing instance
+   * - ``sink_move INSTANCE PIN NET``
+     - moves an input pin of an existing cell onto ``NET``
+   * - ``anchor_net KEY``
+     - returns the net that the anchor finder found for ``KEY``
+
+The tile's configuration takes the synthesis of the patched copy as the
+reference of the equivalence proof, which proved every register. At the top
+the equivalence checker left 96 registers of the block state's products
+undecided against the patched copy's synthesis, so the top's configuration
+takes the release's synthesized netlist with the same change made again on it
+(``scripts/rehearsal_netlist.py``). The match with the patched RTL then rests
+on sign-off's comparison of the netlist with the RTL, which proved 6,905 of
+7,227 registers and found no difference in the rest over 64 random runs of
+20,000 cycles.
+
+.. list-table:: Rehearsals on release 2.1 (run 99)
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Figure
+     - ``limit_saturation``, top
+     - ``tile_first_block``, tile
+   * - Change
+     - sticky ``LIMIT_EVENTS[30]``, set while ``LIMIT_COUNT`` stands at
+       0xFFFF and cleared by writing a one to it
+     - the output valid held low for the first block after a reset, with the
+       tile's ports unchanged
+   * - Spares used
+     - clusters 26 and 48: 2 AOI21, 1 OAI21, 4 inverters, 1 flop
+     - clusters 08 and 18: 1 OAI21, 2 NOR2, 2 inverters, 1 flop
+   * - Cells added, removed, moved, resized
+     - 0, 0, 0, 0
+     - 0, 0, 0, 0
+   * - Nets rerouted
+     - 18 (at most 36), all of them nets whose pins the change moved
+     - 16 (at most 30), one of them a neighbour that the router moved
+   * - Layers changed
+     - M1 to M7 and V1 to V6
+     - M1 to M5 and V1 to V4
+   * - Used spare flop in scan
+     - ``spare_26_flop0``, chain 36 (481 flops)
+     - ``spare_18_flop0``, chain 3 of the tile (569 flops)
+   * - Scan shift
+     - 48 chains, 697 cycles, passed
+     - 4 chains, 697 cycles, passed
+   * - Setup at SS, hold at FF
+     - +19.1 ps, +8.6 ps
+     - +21.7 ps, +5.3 ps
+   * - Sign-off
+     - ``SIGNOFF PASS``, 30 checks
+     - ``SIGNOFF PASS``, 28 checks
 
 
 Power
@@ -446,22 +708,22 @@ and ``make check-ir-budget`` sums the two levels' sign-off figures.
      - Sum
      - Limit
    * - VDD
-     - 0.054%
-     - 0.866%
-     - 0.920%
+     - 0.046%
+     - 0.865%
+     - 0.911%
      - 2%
    * - VSS
-     - 0.053%
-     - 0.851%
-     - 0.904%
+     - 0.046%
+     - 0.850%
+     - 0.896%
      - 2%
 
-The top's worst point reads 6.06 mV on VDD and 5.96 mV on VSS, both at the
+The top's worst point reads 6.05 mV on VDD and 5.95 mV on VSS, both at the
 lane 7 coefficient SRAM (``u_coef_lane7.u_macro``), and the tile's worst
-reads 0.38 mV. The top's drop rests on the SRAMs' power and is an estimate.
-Power was read at TT and 1.25 GHz on the bench's sustained
-workload, which sends eight valid samples a cycle (sign-off of runs 93 and
-94).
+reads 0.32 mV on either rail. The top's drop rests on the SRAMs' power and is
+an estimate. Power was read at TT and 1.25 GHz on the bench's sustained
+workload, which sends eight valid samples a cycle (sign-off of runs 97 and
+98).
 
 .. list-table::
    :header-rows: 1
@@ -470,9 +732,9 @@ workload, which sends eight valid samples a cycle (sign-off of runs 93 and
    * - Part
      - Power
    * - Standard cells of the top
-     - 16.33 mW
-   * - Eight tiles, 3.81 mW each
-     - 30.46 mW
+     - 16.66 mW
+   * - Eight tiles, 3.67 mW each
+     - 29.32 mW
    * - Nine coefficient SRAMs, as their Liberty views state
      - 61.77 mW
    * - Two capture SRAMs, as their Liberty views state
@@ -480,7 +742,7 @@ workload, which sends eight valid samples a cycle (sign-off of runs 93 and
    * - Eleven SRAMs, the allowance
      - 23.93 mW
    * - Total
-     - 139.47 mW
+     - 138.66 mW
 
 Sign-off adds an allowance for each SRAM to the power that its view states,
 and the same total sets the drop. The allowance is the specification's 1.5 mW
@@ -574,8 +836,7 @@ falling arc. A gate whose ``ENA`` or ``SE`` is held at 1, as ``SE`` is
 throughout ``shift``, would otherwise pass no rising edge, and the registers
 behind it would go untimed.
 
-Flat timing of runs 93 and 94 passed in both modes, and run 95 gave the same
-figures:
+Flat timing of runs 97 and 98 passed in both modes:
 
 .. list-table::
    :header-rows: 1
@@ -586,24 +847,24 @@ figures:
      - Hold
      - Into lane 4 from the hop register, setup
    * - SS, func
-     - +15.7 ps
-     - +15.7 ps
-     - +53.7 ps
+     - +15.4 ps
+     - +17.4 ps
+     - +61.5 ps
    * - SS, shift
-     - +6,031.6 ps
-     - +15.7 ps
+     - +6,101.7 ps
+     - +17.4 ps
      - \-
    * - FF, func
-     - +196.1 ps
-     - +6.1 ps
+     - +206.5 ps
+     - +7.4 ps
      - \-
    * - FF, shift
-     - +6,382.8 ps
-     - +6.1 ps
+     - +6,431.4 ps
+     - +7.4 ps
      - \-
 
 The worst flat hold is a scan link inside the tiles
-(``u_code.u_line.store[5].entry[9]``, equal in every copy).
+(``u_partial_sum.u_line.store[3].entry[29]``, equal in every copy).
 
 
 Pass-through
@@ -628,10 +889,10 @@ The kit gives the two SRAMs a typical view only. Their slow and fast views
 are generated from it with the ratios of the kit's cells, about 1.5 to SS and
 0.75 to FF (Escalante-OIC plan, Memories). Each figure that rests on these
 views is therefore an estimate: the slack of each SRAM path, the clock arrival
-at the SRAMs, the SRAMs' power and the top's drop. Among them is the top's
-thinnest hold at FF, +7.6 ps into the write data of the lane 7 coefficient
-SRAM (``u_coef_store.g_copy[3].data[35]`` to
-``u_coef_lane7.u_macro/wdata_in[35]``, run 94).
+at the SRAMs, the SRAMs' power and the top's drop. Among them is the thinnest
+hold at FF of an SRAM path at the top's sign-off, +13.6 ps into the write data
+of the master coefficient SRAM (``u_coef_store.g_copy[4].data[6]`` to
+``u_coef_master.u_macro/wdata_in[6]``, run 98).
 
 
 Open items
@@ -648,3 +909,12 @@ Open items
 - No report of the project gives the delay of the clock ports' modelled
   driver on its own, so the clock report and the Liberty views' clock tree
   paths are not reconciled.
+- The metal-only procedure was rehearsed once at each level, on copies of
+  runs 97 and 98. A change whose nearest cluster has no free spare of a
+  function left takes one from the next cluster out, while ``make
+  check-spares`` measures the distance to the nearest spare of each function,
+  used or not.
+- Where the equivalence checker cannot decide the routed netlist of a
+  metal-only change against the synthesis of the changed RTL, as at the top's
+  rehearsal, the match with the RTL rests on a partial proof and random
+  simulation.

@@ -1227,8 +1227,36 @@ input paths: the global routes' estimate reads the wire from an input pin to
 its port buffer about 10 ps (tile) and 20 ps (top) slower than the extraction,
 so the repair sees more hold slack there than sign-off does. On paths from
 registers and macros the losses were 3.2 ps in the tile and 10.0 ps at the
-top. SS does not bind at either level. The ECO stage pads any endpoint that
-still misses after routing.
+top. SS does not bind at either level.
+
+From release 2.0 on, the inputs are repaired where their loss arises, in the
+ECO stage on the extracted wires, and the margins at global route come from
+register and macro paths: 4 ps in the tile and 10 ps at the top. The ECO
+stage reads the constraints again as sign-off reads them and pads every hold
+end under a margin of its own. That margin must cover the worst loss of any
+class of path (inputs, registers, macros, scan links) from the ECO stage's
+timing to sign-off's, which ``make check-hold-margin`` measures over the ends
+under 30 ps and fails when a class loses more than the margin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Level, layout
+     - Worst loss, ECO stage to sign-off, FF
+     - ECO margin
+   * - Tile, release 2.0
+     - 4.33 ps, inputs
+     - 3 ps, raised to 5 ps
+   * - Tile, release 2.1
+     - 3.40 ps, inputs
+     - 5 ps
+   * - Top, release 2.0
+     - 6.33 ps, macros
+     - 10 ps
+   * - Top, release 2.1
+     - 6.74 ps, macros
+     - 10 ps
 
 Hold at the top's inputs must pass both in the top's sign-off and in flat
 timing at SS and FF (Design review, G5). The top's sign-off counts its input

@@ -22,7 +22,7 @@ inside the spine's edges, and the cells along the edges east of 160 um, where th
 single, lay up to 31 um from a cluster. The lattice now has one more row, with the outer rows on
 the spine's edges, and doubles its density within 120 um of the west edge instead of 160 um. Run
 98's top has 72 clusters and a largest distance of 24.5 um (limit 25). The tile's grid gives
-12.4 um (limit 15). Three clusters of the top stand together beside the capture SRAMs, where three
+12.1 um (limit 15). Three clusters of the top stand together beside the capture SRAMs, where three
 lattice points fell on the memories and moved to the nearest free place.
 
 Tile seed
