@@ -35,11 +35,11 @@ all of them.
      - 10 GS/s, 800 ps (1.25 GHz)
      - 9 GS/s, 888.9 ps (1.125 GHz)
    * - Release run
-     - run 100, commit ``RELEASE21``
+     - run 100, commit ``d81dba5``
      - run 95, commit ``601eadd``
      - run 81, commit ``9e52c06``
    * - Hand-off views
-     - ``make handoff`` at commit ``RELEASE21``
+     - ``make handoff`` at commit ``d81dba5``
      - ``make handoff`` at commit ``601eadd``
      - ``make handoff`` at commit ``9e52c06``
    * - Outline
@@ -86,9 +86,11 @@ The figures in the rest of this document are those of release 2.1. Its
 layouts are those of runs 97 (tile) and 98 (top), which passed sign-off
 (``SIGNOFF PASS``, 27 checks at the tile and 29 at the top) together with the
 project's own checks and both equivalence proofs (record *Release 2.1 spare
-cells*). Run 100 is its release run, one ``make signoff
-SIGNOFF_FLAGS=--release`` of a fresh clone of commit ``RELEASE21`` with an
-empty build folder. Figures that rest on the SRAMs' generated views are
+cells*). Run 100, its release run, one ``make signoff
+SIGNOFF_FLAGS=--release`` of a fresh clone of commit ``d81dba5`` with an
+empty build folder, rebuilt both layouts with the same routed DEF and netlist
+at each level and passed sign-off at both levels under the release bars,
+together with the project's own checks and both equivalence proofs. Figures that rest on the SRAMs' generated views are
 estimates (Estimates).
 
 

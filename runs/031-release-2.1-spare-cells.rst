@@ -229,12 +229,39 @@ against the resynthesized patched RTL, as release 1.2's ECO did, so its configur
 release's synthesized netlist with the same change made again on it; the match with the patched
 RTL rests on sign-off's ``rtl`` check. The tile's configuration takes the resynthesis.
 
+Both passed with every cell figure at zero, the frozen base layers, pins, pin order and outline
+kept, timing met in both modes (tile setup +21.7 ps and hold +5.3 ps, top +19.1 ps and +8.6 ps)
+and both equivalence checks decided.
+
 Release 2.1
 -----------
 
-Both passed with every cell figure at zero, the frozen base layers, pins, pin order and outline
-kept, timing met in both modes (tile setup +21.7 ps and hold +5.3 ps, top +19.1 ps and +8.6 ps)
-and both equivalence checks decided. The release run follows.
+Run 100 is release 2.1: one ``make signoff SIGNOFF_FLAGS=--release`` of a fresh clone of commit
+``d81dba5`` with an empty build folder, 52 min 19 s. It rebuilt both layouts with the same routed
+DEF and netlist as runs 97 and 98 (the GDS files differ only in their time stamps), and exited 0::
+
+    SIGNOFF PASS oic_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS oic_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The record check compared every figure with runs 97 and 98, and the goals check held both dies to
+the locked outline (3,233.3 and 71,145.7 um²). The scan shift through every chain with the spare
+flops in them, the four-state reset at three stages, flat timing in both modes at SS and FF, the
+summed drop, the SLVT share, the clock report, the spare check, the floorplan and scan check on the
+placed and routed layouts and both equivalence proofs (EQUIVALENT) passed in the same run.
+Excerpts are in ``runs/signoff/``.
+
+Run 101 is ``make rehearsals`` in run 100's clone, at the release commit, 36.5 minutes (a first
+start stopped when the disk filled, before any sign-off, and was run again)::
+
+    SIGNOFF PASS oic_tile-tile_first_block: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS oic_top-limit_saturation: 31 passed; not applicable: antenna, rebuilt, faults
+
+Both compared their figures with run 99's record, kept base layers, pins, pin order and outline
+with no cell added, removed, moved or resized, rerouted 16 (tile) and 18 (top) nets, and changed
+M1 to M5 (tile) and M1 to M7 (top) with their vias. The scan shift through each rehearsal's netlist
+passed (4 and 48 chains, 697 shift cycles).
+
+CI in a fresh clone of ``b64afe6`` passed its 10 steps in 12.9 minutes.
 
 Open
 ----

@@ -1033,6 +1033,26 @@ its cell count where the stage gave no area.
      - 0, 0
      - 2,038.3 and 6,027.9
      - `031-release-2.1-spare-cells.rst`_
+   * - 100
+     - both, clean clone of ``d81dba5`` (release 2.1)
+     - make signoff SIGNOFF_FLAGS=--release, SIGNOFF PASS at both levels, checks and proofs passed, layouts equal to runs 97 and 98
+     - +19.1, +19.1
+     - 0
+     - +5.0, +8.6
+     - 0
+     - 0, 0
+     - 2,038.3 and 6,027.9
+     - `031-release-2.1-spare-cells.rst`_
+   * - 101
+     - both, metal-only rehearsals in run 100's clone
+     - make rehearsals at the release commit, SIGNOFF PASS for both rehearsals, scan shift passed; 16 and 18 nets rerouted, no cell changed
+     - +21.7, +19.1
+     - 0
+     - +5.3, +8.6
+     - \-
+     - 0, 0
+     - 2,038.3 and 6,027.9
+     - `031-release-2.1-spare-cells.rst`_
 
 .. _001-trial-synthesis.rst: 001-trial-synthesis.rst
 .. _002-first-placement.rst: 002-first-placement.rst
