@@ -36,8 +36,8 @@ place_scripts_oic_tile := $(addprefix flow/scripts/,pins.tcl registers.tcl bit_s
 place_scripts_oic_top := $(addprefix flow/scripts/,pins.tcl registers.tcl top_layout.tcl top_registers.tcl scan_stitch.tcl \
 	scan_enable_tree.tcl)
 cts_scripts := $(addprefix flow/scripts/,clock_tree_setup.tcl scan_order.tcl clock_tree_repair.tcl)
-final_scripts := flow/scripts/upper_layer_rc.tcl
-eco_scripts := flow/scripts/eco.tcl
+final_scripts := flow/scripts/upper_layer_rc.tcl flow/scripts/extract.tcl
+eco_scripts := flow/scripts/eco.tcl flow/scripts/routed_timing.tcl flow/scripts/extract.tcl
 
 # timing, area and clock figures after a stage; the summary lines go to the run records
 stage_report = $(call flow,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/stage_report.tcl \
@@ -68,8 +68,8 @@ KEY_$(1)_3_place := $$(call key,$$(place_scripts_$(1)) $$(placed_check_scripts),
 KEY_$(1)_4_cts := $$(call key,$$(cts_scripts) flow/scripts/stage_report.tcl,$$(KEY_$(1)_3_place),$$(CLOCK_TREE_LIMITS))
 KEY_$(1)_5_1_grt := $$(call key,flow/scripts/stage_report.tcl,$$(KEY_$(1)_4_cts))
 KEY_$(1)_5_route := $$(call key,,$$(KEY_$(1)_5_1_grt))
-KEY_$(1)_6_final := $$(call key,$$(final_scripts) flow/scripts/stage_report.tcl,$$(KEY_$(1)_5_route))
-KEY_$(1)_7_eco := $$(call key,$$(eco_scripts),$$(KEY_$(1)_6_final),$$(ECO_HOLD_REPAIR_OPTIONS))
+KEY_$(1)_6_final := $$(call key,$$(final_scripts) flow/scripts/stage_report.tcl,$$(KEY_$(1)_5_route),$$(EXTRACT_EXE))
+KEY_$(1)_7_eco := $$(call key,$$(eco_scripts),$$(KEY_$(1)_6_final),$$(ECO_HOLD_REPAIR_OPTIONS) $$(EXTRACT_EXE))
 KEY_$(1)_8_views := $$(call key,flow/scripts/write_views.tcl,$$(KEY_$(1)_7_eco))
 KEY_$(1)_placed_picture := $$(call key,flow/scripts/layout_picture.py,$$(KEY_$(1)_3_place),$$(PICTURE_EXE))
 KEY_$(1)_routed_picture := $$(call key,flow/scripts/layout_picture.py,$$(KEY_$(1)_7_eco),$$(PICTURE_EXE))
@@ -129,6 +129,7 @@ $$(call stamp,$(1),5_route): | $$(call stamp,$(1),5_1_grt)
 $$(call stamp,$(1),6_final): | $$(call stamp,$(1),5_route)
 	$$(call stage_start,$(1),6_final,$$(STAGES_$(1)))
 	$$(call flow,$(1)) do-finish
+	$$(call extract,$(1),$$(call results,$(1)))
 	$$(call stage_report,$(1),6_final)
 	$$(stage_done)
 
@@ -142,6 +143,7 @@ $$(call stamp,$(1),7_eco): | $$(call stamp,$(1),6_final)
 		ECO_RESULTS_DIR=$(CURDIR)/$$(call final,$(1))
 	grep -h '^eco' build/$(1)/flow/logs/asap7/$(1)/base/7_eco.log
 	$$(call flow,$(1)) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds
+	$$(call extract,$(1),$$(call final,$(1)))
 	$$(stage_done)
 
 $$(call stamp,$(1),placed_picture): | $$(call stamp,$(1),3_place)
@@ -154,6 +156,18 @@ $$(call stamp,$(1),routed_picture): | $$(call stamp,$(1),7_eco)
 	$$(call picture,$$(call final,$(1))/6_final.def,build/$(1)/pictures/routed.png)
 	$$(stage_done)
 endef
+
+# The final parasitics are OpenROAD's extraction of the final DEF, made as sign-off makes its own.
+# The router's extraction of the same layout reads 7 to 12% more net capacitance, and none of its
+# settings brings it to sign-off's, so its file is kept beside for the correlation record only.
+# $(1) level, $(2) results folder
+EXTRACT_EXE ?= openroad
+export EXTRACT_EXE
+extract = mv $(2)/6_final.spef $(2)/6_final.router.spef && \
+	EXTRACT_DEF=$(2)/6_final.def EXTRACT_LEFS="$(call placed_lefs,$(1))" EXTRACT_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
+	EXTRACT_RC=$(PLATFORM_DIR)/setRC.tcl EXTRACT_SPEF=$(2)/6_final.spef \
+	$(EXTRACT_EXE) -exit -no_init -threads $(call cores,$(1)) flow/scripts/extract.tcl > $(2)/extract.log 2>&1 \
+	|| { tail -3 $(2)/extract.log; exit 1; }; grep '^extract:' $(2)/extract.log
 
 write_def = ODB_FILE=$(1) DEF_FILE=$(2) $(OPENROAD_EXE) -exit -no_init $(FLOW_HOME)/scripts/write_def.tcl
 
@@ -443,6 +457,9 @@ include rehearsals.mk
 
 # the tile's layout with other placer seeds, and its path groups
 include seeds.mk
+
+# the flow's timing and extraction against sign-off's
+include correlation.mk
 
 # the project's own checks beside sign-off; this include turns on second expansion, so it stays last
 include tools/checks.mk

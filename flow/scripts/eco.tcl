@@ -6,22 +6,7 @@ set block [ord::get_db_block]
 set results $::env(ECO_RESULTS_DIR)
 file mkdir $results
 
-# The flow extracts one parasitic model and times both corners with it, so the file is read for
-# each corner. Port budgets count from the registers' mean clock arrival, which has moved since
-# the tree was built, so the constraints are read again on the extracted wires, as sign-off reads
-# them, and the parasitics once more after them: a load set after an arrival query does not reach
-# the reduced models kept from the first reading.
-proc read_parasitics { spef } {
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $spef
-  }
-  set ::clock_tree_built 1
-  read_sdc $::env(LEVEL_SDC)
-  set_propagated_clock [all_clocks]
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $spef
-  }
-}
+source [file join $::env(FLOW_SCRIPTS_DIR) routed_timing.tcl]
 
 set spef $::env(RESULTS_DIR)/6_final.spef
 if { ![file exists $spef] } {
@@ -259,9 +244,7 @@ global_connect
 check_placement -verbose
 
 # timing on the new wires
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $results/6_1_fill.spef
+extract_layout $results/6_1_fill.def $results/6_1_fill.spef
 read_parasitics $results/6_1_fill.spef
 set after [report_violations after]
 set short [dict get $after hold_short]
