@@ -171,6 +171,24 @@ def nearest(points, xs, x, y):
     return best_manhattan, best_euclidean
 
 
+def cluster_center(design, sizes, roles):
+    boxes = [component_box(design, sizes, name) for name in roles.values()]
+    left, bottom = min(box[0] for box in boxes), min(box[1] for box in boxes)
+    right, top = max(box[2] for box in boxes), max(box[3] for box in boxes)
+    return ((left + right) / 2 / design.units, (bottom + top) / 2 / design.units)
+
+
+# pairs of clusters by Euclidean distance between centres, nearest first
+def cluster_pairs(centers):
+    numbers = sorted(centers, key=int)
+    pairs = []
+    for index, first in enumerate(numbers):
+        for second in numbers[index + 1:]:
+            (x1, y1), (x2, y2) = centers[first], centers[second]
+            pairs.append((((x2 - x1) ** 2 + (y2 - y1) ** 2) ** 0.5, first, second))
+    return sorted(pairs)
+
+
 def read_clusters(design, report):
     clusters = defaultdict(dict)
     for name, component in design.components.items():
@@ -293,6 +311,8 @@ def main():
     parser.add_argument("--lef-dir", action="append", default=[], help="folders whose LEF files are read")
     parser.add_argument("--max-distance", type=float, required=True,
                         help="largest distance in um from a standard cell to the nearest spare of each function")
+    parser.add_argument("--min-separation", type=float,
+                        help="smallest distance in um allowed between the centres of two clusters (Euclidean)")
     parser.add_argument("--clock", default="clk_core")
     parser.add_argument("--scan-enable", default="scan_en")
     parser.add_argument("--table", help="reStructuredText table of the clusters")
@@ -355,6 +375,22 @@ def main():
         places.append((number, x, y, len(roles)))
         ties = " ".join(roles.get(tie, "none") for tie in TIES)
         cluster_lines.append(f"{prefix} cluster {number} at {x:.3f} {y:.3f} um: {len(roles)} cells, ties {ties}")
+
+    # distance between clusters, centre to centre
+    centers = {number: cluster_center(design, sizes, roles) for number, roles in clusters.items()}
+    pairs = cluster_pairs(centers)
+    if pairs:
+        distance, first, second = pairs[0]
+        report.note(f"smallest distance between clusters {distance:.2f} um, centre to centre, "
+                    f"clusters {first} and {second}")
+    else:
+        report.note(f"{len(clusters)} clusters, no distance between clusters")
+    if args.min_separation is not None:
+        for distance, first, second in pairs:
+            if distance >= args.min_separation:
+                break
+            report.check(False, f"clusters {first} and {second} stand {distance:.2f} um apart centre to centre, "
+                                f"under {args.min_separation:g} um")
 
     # counts at the level
     cells, measured = standard_cells(design, sizes, args.level, report)

@@ -89,6 +89,23 @@ def test_distance_over_limit_fails():
     assert check(CASES / "tile_far_cell.def", "oic_tile", 22).returncode == 0
 
 
+def test_clusters_too_close_fail():
+    result = check(CASES / "tile_close_clusters.def", "oic_tile", 15, "--min-separation", 5.58)
+    assert result.returncode == 1
+    assert "smallest distance between clusters 5.39 um, centre to centre, clusters 00 and 01" in result.stdout
+    assert failures(result) == ["spares: oic_tile: FAIL clusters 00 and 01 stand 5.39 um apart centre to centre, under 5.58 um"]
+
+    # the same layout under a smaller minimum, and with none
+    assert check(CASES / "tile_close_clusters.def", "oic_tile", 15, "--min-separation", 5).returncode == 0
+    assert check(CASES / "tile_close_clusters.def").returncode == 0
+
+
+def test_one_cluster_has_no_distance():
+    result = check(CASES / "tile_good.def", "oic_tile", 15, "--min-separation", 5.58)
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert "1 clusters, no distance between clusters" in result.stdout
+
+
 def test_placed_spare_fails():
     result = check(CASES / "tile_placed_spare.def")
     assert result.returncode == 1

@@ -41,10 +41,11 @@ export PDN_TCL = $(FLOW_SCRIPTS_DIR)/top_pdn.tcl
 
 # Spare clusters of 12 cells over the spine on a lattice of pitch 22 um, whole within 120 um of
 # the west edge, where the LMS unit, the register bridge and the limit monitor are, and half
-# elsewhere, plus one beside each group of chain pins that the hop registers serve. A cluster
-# that falls on a memory goes to the nearest free place within 20 um. With the lattice's outer
-# rows 8 to 10 um inside the spine, cells at its edges stood 31 um from a cluster; they now run
-# along the edges.
+# elsewhere, plus one beside each group of chain pins that the hop registers serve. A lattice
+# point whose nearest place is on a memory, or within half the pitch (11 um, centre to centre) of
+# another cluster, moves along its lattice row or column to the nearest free place within 20 um
+# that keeps that distance, or is dropped. With the lattice's outer rows 8 to 10 um inside the
+# spine, cells at its edges stood 31 um from a cluster; they now run along the edges.
 export POST_TAPCELL_TCL = $(FLOW_SCRIPTS_DIR)/spare_cells.tcl
 export SPARE_PATTERN = spine
 export SPARE_PITCH = 22
