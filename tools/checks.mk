@@ -285,10 +285,16 @@ check-hold-margin-%: $$(HOLD_CHECKS)/flat-$$(hold_corner).tsv $$(call check_libs
 	    --eco $(HOLD_CHECKS)/$*-alone.tsv --signoff $(HOLD_CHECKS)/$*-signoff.tsv > $(HOLD_CHECKS)/$*-eco.txt; \
 	    status=$$?; cat $(HOLD_CHECKS)/$*-eco.txt; exit $$status
 
-# spare cells of each level: clusters and roles, tie nets, open outputs, scan links, and the
-# largest distance from a standard cell to the nearest spare of each function
+# spare cells of each level: clusters and roles, tie nets, open outputs, scan links, the largest
+# distance from a standard cell to the nearest spare of each function, and the smallest distance
+# between clusters
 SPARE_DISTANCE_oic_tile = 15
 SPARE_DISTANCE_oic_top = 25
+
+# no two clusters closer than half the pattern's pitch, centre to centre: the tile's grid is
+# 12.65 by 11.16 um, the top's lattice 22 um
+SPARE_SEPARATION_oic_tile = 5.58
+SPARE_SEPARATION_oic_top = 11
 
 .PHONY: check-spares test-check-spares
 check-spares: test-check-spares $(addprefix check-spares-,$(CHECK_LEVELS))
@@ -297,7 +303,7 @@ check-spares-%:
 	@$(call check_require,$(call check_def,$*) $(CHECK_LEFS) $(CHECK_LEFS_$*))
 	mkdir -p $(CHECKS)/spares
 	@$(PYTHON) scripts/check_spares.py --level $* --def $(call check_def,$*) $(addprefix --lef ,$(CHECK_LEFS) $(CHECK_LEFS_$*)) \
-	    --max-distance $(SPARE_DISTANCE_$*) --table $(CHECKS)/spares/$*.rst > $(CHECKS)/spares/$*.log; \
+	    --max-distance $(SPARE_DISTANCE_$*) --min-separation $(SPARE_SEPARATION_$*) --table $(CHECKS)/spares/$*.rst > $(CHECKS)/spares/$*.log; \
 	    status=$$?; grep -v "^spares: $*: spare_" $(CHECKS)/spares/$*.log; exit $$status
 
 test-check-spares:
