@@ -1,11 +1,13 @@
 #!/usr/bin/env python3
 import argparse
 import math
+import re
 import statistics
 import sys
 from pathlib import Path
 
 COLUMNS = ["endpoint", "check", "slack_ps", "startpoint", "copy"]
+RECORD = re.compile(r"[a-z_]+")
 
 
 class TableError(Exception):
@@ -16,27 +18,25 @@ def plain(name):
     return name.replace("\\", "")
 
 
-# Endpoints of one table. A flat table is cut to the copies of the block, each endpoint named as
-# in the block alone and kept at its worst copy, or to the top's own endpoints.
+# Endpoints of one table, the project's own or sign-off's (sta.tsv), which is told by its first
+# line. A flat table is cut to the copies of the block, each endpoint named as in the block alone
+# and kept at its worst copy, or to the top's own endpoints.
 def read_table(path, part=None):
     path = Path(path)
     if not path.is_file():
         raise TableError(f"{path} is missing")
-    lines = path.read_text().splitlines()
-    if not lines or lines[0].split("\t") != COLUMNS:
-        raise TableError(f"{path} does not start with the header {' '.join(COLUMNS)}")
+    try:
+        lines = path.read_text().splitlines()
+    except (OSError, UnicodeDecodeError) as error:
+        raise TableError(f"{path} cannot be read: {error}") from None
+    if lines and lines[0].split("\t") == COLUMNS:
+        rows = own_rows(path, lines)
+    elif lines and RECORD.fullmatch(lines[0].split("\t")[0]) and "\t" in lines[0]:
+        rows = signoff_rows(path, lines)
+    else:
+        raise TableError(f"{path} starts neither with the header {' '.join(COLUMNS)} nor with a line of sign-off's table")
     endpoints = {}
-    for number, line in enumerate(lines[1:], start=2):
-        fields = line.split("\t")
-        if len(fields) != len(COLUMNS):
-            raise TableError(f"{path} line {number} has {len(fields)} fields: {line}")
-        endpoint, check, slack, start, copy = fields
-        try:
-            slack = float(slack)
-        except ValueError:
-            raise TableError(f"{path} line {number} has no slack: {line}") from None
-        if not math.isfinite(slack):
-            raise TableError(f"{path} line {number} has no finite slack: {line}")
+    for endpoint, check, slack, start, copy in rows:
         endpoint = plain(endpoint)
         if part == "block":
             if copy == "-":
@@ -52,13 +52,57 @@ def read_table(path, part=None):
     return endpoints
 
 
+def slack_value(path, number, line, text, scale=1.0):
+    try:
+        slack = float(text) * scale
+    except ValueError:
+        raise TableError(f"{path} line {number} has no slack: {line}") from None
+    if not math.isfinite(slack):
+        raise TableError(f"{path} line {number} has no finite slack: {line}")
+    return slack
+
+
+def own_rows(path, lines):
+    rows = []
+    for number, line in enumerate(lines[1:], start=2):
+        fields = line.split("\t")
+        if len(fields) != len(COLUMNS):
+            raise TableError(f"{path} line {number} has {len(fields)} fields: {line}")
+        endpoint, check, slack, start, copy = fields
+        rows.append((endpoint, check, slack_value(path, number, line, slack), start, copy))
+    return rows
+
+
+# Sign-off's table holds one record a line, named by its first field. Its min side's hold checks
+# are kept, in ps, and its output hold checks left out. Every slack record is read in full, so
+# that a damaged one fails.
+def signoff_rows(path, lines):
+    rows = []
+    for number, line in enumerate(lines, start=1):
+        fields = line.split("\t")
+        if not RECORD.fullmatch(fields[0]):
+            raise TableError(f"{path} line {number} is no record of sign-off's table: {line}")
+        if fields[0] != "slack":
+            continue
+        if len(fields) != 7:
+            raise TableError(f"{path} line {number} has {len(fields)} fields, not 7: {line}")
+        _, side, role, port, slack, endpoint, start = fields
+        if side not in ("max", "min") or port not in ("0", "1") or not role or not endpoint or not start:
+            raise TableError(f"{path} line {number} cannot be read: {line}")
+        slack = slack_value(path, number, line, slack, 1000.0)
+        if side == "min" and role == "hold":
+            rows.append((endpoint, role, slack, start, "-"))
+    return rows
+
+
 def percentile(values, fraction):
     ordered = sorted(values)
     return ordered[min(len(ordered) - 1, int(fraction * len(ordered)))]
 
 
 # Change of hold slack per endpoint from one table to the other, over the endpoints within the
-# window above the margin in the first. Returns the largest loss, or None without such endpoints.
+# window above the margin in the first. Returns the largest loss over all of them and over the
+# paths from registers and macros, each None without such endpoints.
 def compare(title, before, after, margin, window, listed, changes_file=None):
     common = sorted(set(before) & set(after))
     if not common:
@@ -79,7 +123,7 @@ def compare(title, before, after, margin, window, listed, changes_file=None):
               f"{after[worst]['slack']:.1f} ps) at {worst}")
     if not near:
         print("  no endpoint near the margin, so no figure")
-        return None
+        return None, None
     changes = {name: after[name]["slack"] - before[name]["slack"] for name in near}
     if changes_file:
         with open(changes_file, "w") as out:
@@ -93,9 +137,11 @@ def compare(title, before, after, margin, window, listed, changes_file=None):
     # a path from a port counts its hold from the input budget's reference register, which the
     # flow and sign-off may choose differently
     registers = [name for name in near if "/" in before[name]["start"] and "/" in after[name]["start"]]
+    register_loss = None
     if registers:
         worst = min(registers, key=lambda name: changes[name])
         print(f"  paths from registers and macros: {len(registers)} endpoints, worst {changes[worst]:+.2f} ps at {worst}")
+        register_loss = max(0.0, -changes[worst])
     else:
         print("  paths from registers and macros: none near the margin")
     for name in sorted(near, key=lambda name: changes[name])[:listed]:
@@ -103,18 +149,20 @@ def compare(title, before, after, margin, window, listed, changes_file=None):
         where = f" in {copy}" if copy != "-" else ""
         print(f"  {changes[name]:+7.2f} ps  {before[name]['slack']:6.1f} to {after[name]['slack']:6.1f} ps  {name}{where}"
               f" ({after[name]['check']}, from {after[name]['start']})")
-    return max(0.0, -min(values))
+    return max(0.0, -min(values)), register_loss
 
 
 def main():
     parser = argparse.ArgumentParser(description="change of hold slack per endpoint between the repair's "
-                                     "timing, sign-off's and flat timing, and the hold margin it gives")
+                                     "timing, sign-off's or the ECO stage's and flat timing, and the hold "
+                                     "margin it gives")
     parser.add_argument("--level", required=True)
     parser.add_argument("--corner", required=True)
     parser.add_argument("--margin", type=float, required=True, help="the repair's hold margin in use, ps")
     parser.add_argument("--window", type=float, default=20.0, help="endpoints within this much above the margin, ps")
     parser.add_argument("--repair", required=True, help="table of the last hold repair's own estimate")
-    parser.add_argument("--signoff", required=True, help="table of the routed layout as sign-off times it")
+    parser.add_argument("--signoff", help="table of the routed layout as sign-off times it")
+    parser.add_argument("--eco", help="table of the final layout as the ECO stage times it, in place of --signoff")
     parser.add_argument("--alone", help="table of the routed level alone, with the parasitics of flat timing")
     parser.add_argument("--flat", help="table of flat timing of the top")
     parser.add_argument("--part", choices=["block", "top"], help="the level's part of the flat table")
@@ -123,24 +171,42 @@ def main():
     arguments = parser.parse_args()
     if bool(arguments.alone) != bool(arguments.flat) or bool(arguments.flat) != bool(arguments.part):
         parser.error("--alone, --flat and --part go together")
+    if bool(arguments.signoff) == bool(arguments.eco):
+        parser.error("give either --signoff or --eco")
 
+    # The ECO stage pads whatever global route leaves, so with its timing the margin covers only
+    # the loss from global route to the ECO stage on paths from registers and macros.
+    if arguments.eco:
+        after, view, suffix = arguments.eco, "the ECO stage", "repair_eco"
+    else:
+        after, view, suffix = arguments.signoff, "sign-off", "repair_signoff"
     try:
         repair = read_table(arguments.repair)
-        signoff = read_table(arguments.signoff)
+        later = read_table(after)
         stem = arguments.changes / f"{arguments.level}_{arguments.corner}" if arguments.changes else None
-        loss = compare(f"{arguments.level}, repair to sign-off at {arguments.corner}", repair, signoff,
-                       arguments.margin, arguments.window, arguments.listed,
-                       stem and f"{stem}_repair_signoff.tsv")
+        loss, register_loss = compare(f"{arguments.level}, repair to {view} at {arguments.corner}", repair, later,
+                                      arguments.margin, arguments.window, arguments.listed,
+                                      stem and f"{stem}_{suffix}.tsv")
         flat_loss = 0.0
         if arguments.flat:
             alone = read_table(arguments.alone)
             flat = read_table(arguments.flat, arguments.part)
-            flat_loss = compare(f"{arguments.level}, alone to flat at {arguments.corner}", alone, flat,
-                                arguments.margin, arguments.window, arguments.listed,
-                                stem and f"{stem}_alone_flat.tsv")
+            flat_loss, _ = compare(f"{arguments.level}, alone to flat at {arguments.corner}", alone, flat,
+                                   arguments.margin, arguments.window, arguments.listed,
+                                   stem and f"{stem}_alone_flat.tsv")
     except TableError as error:
         print(f"FAIL hold differences: {error}")
         return 1
+
+    if arguments.eco:
+        if register_loss is None:
+            print(f"FAIL hold differences: {arguments.level} at {arguments.corner} has no register or macro path "
+                  f"near the margin, so no global-route margin")
+            return 1
+        print(f"{arguments.level} global-route hold margin from the differences at {arguments.corner}: "
+              f"{register_loss:.2f} ps on register and macro paths, so {math.ceil(register_loss - 1e-9)} ps "
+              f"({arguments.margin:g} ps in use)")
+        return 0
 
     if loss is None or flat_loss is None:
         print(f"FAIL hold differences: {arguments.level} at {arguments.corner} gives no margin")

@@ -357,6 +357,76 @@ def test_hold_differences_without_endpoints_near_the_margin_fail(tmp_path):
     assert "FAIL hold differences: lane at ff gives no margin" in result.stdout
 
 
+# sign-off's table: setup and output hold lines are left out, hold slacks are read in ns
+def signoff_table(folder, name, rows):
+    path = Path(folder) / name
+    lines = ["sdc\tcreate_clock\t-name\tclk_core\t-period\t0.800000\tports:clk_core",
+             "slack\tmax\tsetup\t0\t0.100000\ta/D\tb/QN",
+             "slack\tmin\toutput hold\t1\t0.001000\tout\tb/QN"]
+    lines += [f"slack\tmin\thold\t0\t{slack / 1000:.6f}\t{end}\t{start}" for end, start, slack in rows]
+    lines.append("worst\tmin\t0.001000")
+    path.write_text("\n".join(lines) + "\n")
+    return path
+
+
+def test_hold_differences_read_signoff_format(tmp_path):
+    repair, _, alone, flat = hold_tables(tmp_path)
+    signoff = signoff_table(tmp_path, "sta.tsv", [("a/D", "b/QN", 9.5), ("c/D", "in", 16.0), ("e/D", "f/QN", 25.0)])
+    result = hold_differences(repair, signoff, alone, flat)
+    assert result.returncode == 0, result.stdout
+    assert "3 endpoints in both, 0 only before, 0 only after" in result.stdout
+    assert "lane hold margin from the differences at ff: 2.50 + 0.40 = 2.90 ps, so 3 ps" in result.stdout
+
+
+def test_hold_differences_damaged_signoff_format_fails(tmp_path):
+    repair, _, alone, flat = hold_tables(tmp_path)
+    signoff = signoff_table(tmp_path, "sta.tsv", [("a/D", "b/QN", 9.5), ("c/D", "in", 16.0), ("e/D", "f/QN", 25.0)])
+    damaged = edited(signoff, tmp_path, "\t0.016000\t", "\t0.01x\t", name="damaged.tsv")
+    result = hold_differences(repair, damaged, alone, flat)
+    assert result.returncode == 1
+    assert "damaged.tsv line 5 has no slack" in result.stdout
+    empty = edited(signoff, tmp_path, "\t0.016000\t", "\t\t", name="empty.tsv")
+    result = hold_differences(repair, empty, alone, flat)
+    assert result.returncode == 1
+    assert "empty.tsv line 5 has no slack" in result.stdout
+    cut = edited(signoff, tmp_path, "\tc/D\tin\n", "\tc/D\n", name="cut.tsv")
+    result = hold_differences(repair, cut, alone, flat)
+    assert result.returncode == 1
+    assert "cut.tsv line 5 has 6 fields, not 7" in result.stdout
+
+
+def test_hold_differences_unknown_format_fails(tmp_path):
+    repair, signoff, alone, flat = hold_tables(tmp_path)
+    unknown = edited(signoff, tmp_path, "endpoint\tcheck", "End Point\tcheck", name="unknown.tsv")
+    result = hold_differences(repair, unknown, alone, flat)
+    assert result.returncode == 1
+    assert "unknown.tsv starts neither with the header" in result.stdout
+
+
+# The port path c/D loses 6 ps from the repair to the ECO stage, more than the register path a/D,
+# and must not count.
+def hold_differences_eco(folder, eco_rows):
+    repair, _, alone, flat = hold_tables(folder)
+    eco = signoff_table(folder, "eco.tsv", eco_rows)
+    return script("hold_differences.py", "--level", "lane", "--corner", "ff", "--margin", 10, "--window", 20,
+                  "--repair", repair, "--eco", eco, "--alone", alone, "--flat", flat, "--part", "block")
+
+
+def test_hold_differences_eco_margin_from_register_paths(tmp_path):
+    result = hold_differences_eco(tmp_path, [("a/D", "b/QN", 8.8), ("c/D", "in", 9.0), ("e/D", "f/QN", 70.0)])
+    assert result.returncode == 0, result.stdout
+    assert "lane, repair to the ECO stage at ff:" in result.stdout
+    assert "-6.00 ps    15.0 to    9.0 ps  c/D" in result.stdout
+    assert "lane global-route hold margin from the differences at ff: 3.20 ps on register and macro paths, " \
+           "so 4 ps (10 ps in use)" in result.stdout
+
+
+def test_hold_differences_eco_without_register_paths_fails(tmp_path):
+    result = hold_differences_eco(tmp_path, [("c/D", "in", 9.0), ("e/D", "f/QN", 70.0)])
+    assert result.returncode == 1
+    assert "FAIL hold differences: lane at ff has no register or macro path near the margin" in result.stdout
+
+
 # Every loaded net of the small top and block, driver first, for parasitics that annotate them all;
 # a name without a colon is a port.
 HOLD_LANE_NETS = {
