@@ -416,17 +416,34 @@ handoff_top_extras = $(PYTHON) scripts/pin_order.py --def $(call final,oic_top)/
 # the top, and the project's own checks on the final layout, with the equivalence proofs of both
 # routed netlists beside them. Every step runs; the target fails at the end if any of them failed.
 SIGNOFF_CORES ?= 8
-.PHONY: signoff signoff-tile signoff-top
-signoff: layout
+.PHONY: signoff signoff-tile signoff-top signoff-requirements
+signoff: signoff-requirements
+	$(MAKE) --no-print-directory layout
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-tile || status=1; \
 	$(MAKE) --no-print-directory signoff-top || status=1; \
 	$(MAKE) --no-print-directory -k -j 2 eq-oic_tile-final eq-oic_top-final > build/equivalence.log 2>&1 & \
 	proofs=$$!; \
-	$(MAKE) --no-print-directory -k checks check-floorplan check-floorplan-routed || status=1; \
+	$(MAKE) --no-print-directory -k checks check-floorplan check-floorplan-routed correlation check-hold-margin \
+		|| status=1; \
 	wait $$proofs || status=1; \
 	$(EQ_SUMMARY) build/equivalence.log; \
 	exit $$status
+
+# Every program and Python module that sign-off and the checks use must be present before the
+# layouts start, so that a missing one stops the run at once and by name. The tools' includes add
+# their own programs.
+SIGNOFF_PROGRAMS += signoff openroad sta $(EXTRACT_EXE) $(PICTURE_EXE) $(PYTHON) sha256sum
+SIGNOFF_MODULES = pytest
+
+signoff-requirements:
+	@for program in $(SIGNOFF_PROGRAMS); do \
+	    command -v $$program > /dev/null || { echo "FAIL signoff: the program $$program is not installed"; exit 1; }; \
+	done
+	@for module in $(SIGNOFF_MODULES); do \
+	    $(PYTHON) -c "import $$module" 2> /dev/null || { echo "FAIL signoff: the Python module $$module is not installed"; exit 1; }; \
+	done
+	@echo "signoff: $(words $(SIGNOFF_PROGRAMS)) programs and $(words $(SIGNOFF_MODULES)) Python modules present"
 
 # SIGNOFF_FLAGS=--release applies the release bars, under which nothing may be open
 SIGNOFF_FLAGS ?=
