@@ -228,13 +228,24 @@ $(CHECKS)/cell_classes/%.tsv: check-placed-inputs scripts/cell_classes.tcl
 	CLASSES_DB=$(call cell_class_db,$*) CLASSES_DUMP=$@ laypnr -exit -no_init -threads $(CELL_CLASS_THREADS) \
 	    scripts/cell_classes.tcl > $(basename $@).log 2>&1 || { tail -5 $(basename $@).log; exit 1; }; }
 
-# change of hold slack per endpoint from each level's last hold repair, the global route estimate,
-# to sign-off's timing and to flat timing, and the hold margin that it gives; then the loss of each
-# class of path from the ECO stage's timing, the final layout with the flow's parasitics, to
-# sign-off's, which the ECO stage's margin must cover
+# The global-route hold margin is the largest loss of hold slack on paths from registers and
+# macros from each level's last hold repair, the global route estimate, to the ECO stage's timing
+# of the final layout (make correlation), since the ECO stage pads what global route leaves. The
+# ECO stage's margin must cover each internal class's loss from the ECO stage to sign-off plus its
+# loss from the level alone to flat timing. The input paths are held to their own floor instead.
 HOLD_CHECKS = $(CHECKS)/hold
 HOLD_WINDOW ?= 20
 HOLD_SIGNOFF ?= build/signoff
+CORRELATION ?= build/correlation
+
+# release 2.1's hold slack of the input paths at sign-off (the inputs class of the hold classes,
+# without the scan links from scan_in), which the integration notes give the chip as its
+# allowance for early arrival
+HOLD_INPUT_FLOOR_oic_tile_ss = 20.75
+HOLD_INPUT_FLOOR_oic_tile_ff = 5.01
+HOLD_INPUT_FLOOR_oic_top_ss = 21.53
+HOLD_INPUT_FLOOR_oic_top_ff = 8.57
+
 hold_level = $(word 1,$(subst -, ,$*))
 hold_corner = $(word 2,$(subst -, ,$*))
 hold_margin = $(shell sed -n 's/^export HOLD_SLACK_MARGIN = //p' flow/$(1)/config.mk)
@@ -245,6 +256,7 @@ hold_views = $(if $(filter $(CHECK_TOP),$(2)),build/$(CHECK_BLOCK)/views/$(CHECK
 hold_flow_libs = $(subst $(CHECKS)/liberty/,$(CHECK_NLDM)/,$(call check_libs,$(call hold_upper,$(1)),$(1))) $(call hold_views,$(1),$(2))
 hold_signoff_libs = $(call check_libs,$(call hold_upper,$(1)),$(1)) $(call hold_views,$(1),$(2))
 hold_part = $(if $(filter $(CHECK_TOP),$(1)),top,block)
+hold_eco = $(CORRELATION)/$(hold_level)/func/$(call hold_upper,$(hold_corner)).tsv
 
 .PHONY: check-hold-margin
 check-hold-margin: $(foreach level,$(CHECK_LEVELS),$(foreach corner,$(FLAT_CORNERS),check-hold-margin-$(level)-$(corner)))
@@ -260,7 +272,8 @@ $(HOLD_CHECKS)/flat-%.tsv: $$(call check_own,$$(FLAT_INPUTS) $$(FLAT_LIBS_$$*)) 
 
 check-hold-margin-%: $$(HOLD_CHECKS)/flat-$$(hold_corner).tsv $$(call check_libs,$$(call hold_upper,$$(hold_corner)),$$(hold_corner))
 	@$(call check_require,$(call check_results,$(hold_level))/5_1_grt.odb $(call check_def,$(hold_level)) \
-	    $(call check_spef,$(hold_level)) $(HOLD_SIGNOFF)/$(hold_level)/parasitics/$(call hold_upper,$(hold_corner)).spef)
+	    $(call check_spef,$(hold_level)) $(HOLD_SIGNOFF)/$(hold_level)/parasitics/$(call hold_upper,$(hold_corner)).spef \
+	    $(hold_eco))
 	HOLD_VIEW=estimate HOLD_CORNER=$(if $(filter ff,$(hold_corner)),fast,slow) HOLD_SCENES="slow fast" \
 	    HOLD_LIBS_slow="$(call hold_flow_libs,ss,$(hold_level))" HOLD_LIBS_fast="$(call hold_flow_libs,ff,$(hold_level))" \
 	    HOLD_DB=$(call check_results,$(hold_level))/5_1_grt.odb HOLD_SDC=$(call check_results,$(hold_level))/5_1_grt.sdc \
@@ -277,12 +290,14 @@ check-hold-margin-%: $$(HOLD_CHECKS)/flat-$$(hold_corner).tsv $$(call check_libs
 	    || { tail -3 $(HOLD_CHECKS)/$*-$$parasitics.log; exit 1; }; done
 	$(PYTHON) scripts/hold_differences.py --level $(hold_level) --corner $(hold_corner) \
 	    --margin $(call hold_margin,$(hold_level)) --window $(HOLD_WINDOW) \
-	    --repair $(HOLD_CHECKS)/$*-repair.tsv --signoff $(HOLD_CHECKS)/$*-signoff.tsv --alone $(HOLD_CHECKS)/$*-alone.tsv \
+	    --repair $(HOLD_CHECKS)/$*-repair.tsv --eco $(hold_eco) --alone $(HOLD_CHECKS)/$*-alone.tsv \
 	    --flat $(HOLD_CHECKS)/flat-$(hold_corner).tsv --part $(call hold_part,$(hold_level)) --changes $(HOLD_CHECKS) \
 	    > $(HOLD_CHECKS)/$*.txt; status=$$?; cat $(HOLD_CHECKS)/$*.txt; test $$status = 0
 	$(PYTHON) scripts/eco_hold_loss.py --level $(hold_level) --corner $(hold_corner) \
 	    --margin $(call eco_hold_margin,$(hold_level)) $(if $(filter $(CHECK_TOP),$(hold_level)),--tile-copies) \
-	    --eco $(HOLD_CHECKS)/$*-alone.tsv --signoff $(HOLD_CHECKS)/$*-signoff.tsv > $(HOLD_CHECKS)/$*-eco.txt; \
+	    --eco $(hold_eco) --signoff $(HOLD_CHECKS)/$*-signoff.tsv --alone $(HOLD_CHECKS)/$*-alone.tsv \
+	    --flat $(HOLD_CHECKS)/flat-$(hold_corner).tsv --part $(call hold_part,$(hold_level)) \
+	    --inputs-floor "$(HOLD_INPUT_FLOOR_$(hold_level)_$(hold_corner))" > $(HOLD_CHECKS)/$*-eco.txt; \
 	    status=$$?; cat $(HOLD_CHECKS)/$*-eco.txt; exit $$status
 
 # spare cells of each level: clusters and roles, tie nets, open outputs, scan links, the largest
@@ -308,3 +323,6 @@ check-spares-%:
 
 test-check-spares:
 	$(PYTHON) -m pytest -q tests/test_check_spares.py
+
+# the programs that sign-off needs from this include
+SIGNOFF_PROGRAMS += poppy

@@ -152,3 +152,6 @@ $(1):
 	cd $$(EQ_BUILD)/$$(strip $(2)) && eqcheck --config job.yaml > eqcheck.out 2>&1; \
 	    status=$$$$?; tail -3 eqcheck.out; echo "eqcheck $$(strip $(2)): exit $$$$status"; exit $$$$status
 endef
+
+# the programs that sign-off needs from this include
+SIGNOFF_PROGRAMS += eqcheck

@@ -15,3 +15,6 @@ export ECO_HOLD_REPAIR_OPTIONS = -hold_missed_only
 # top's floorplan key
 export LAYOUT_TOOL_SETTINGS = $(CURDIR)/tools/layout_settings.tcl
 LAYOUT_TOOL_SETTINGS_FILES := tools/layout_settings.tcl
+
+# the programs that sign-off needs from this include
+SIGNOFF_PROGRAMS += $(OPENROAD_EXE)

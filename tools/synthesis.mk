@@ -84,3 +84,6 @@ cell-stats: $(foreach level,$(SYNTH_LEVELS),$(call stamp,$(level),synth))
 	@for level in $(SYNTH_LEVELS); do echo "== $$level"; cat build/$$level/synth/cell_stats.txt; done
 
 include tools/equivalence.mk
+
+# the programs that sign-off needs from this include
+SIGNOFF_PROGRAMS += gatesyn
