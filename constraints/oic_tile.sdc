@@ -38,6 +38,15 @@ set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
+# early inputs
+# The integration notes give the chip the inputs' hold slack as its allowance for early arrival.
+# The ECO stage sets INPUT_HOLD_ALLOWANCE so that its repair keeps that slack: every input then
+# arrives that much sooner in its timing. Sign-off and the hand-off views read the plain budget.
+set input_min 0
+if {[info exists ::env(INPUT_HOLD_ALLOWANCE)]} {
+    set input_min [expr {-$::env(INPUT_HOLD_ALLOWANCE)}]
+}
+
 # port budgets
 # Every output is a register at its pin, which keeps register_to_pin for its clock to output and
 # port buffer; the rest of the cycle belongs to the receiver. Inputs launched in the spine arrive
@@ -49,7 +58,7 @@ set spine_wire 100
 # lane inputs from the spine
 set lane_inputs [get_ports {lane_reset lane_skew* lane_valid lane_code* lane_nprev* lane_switch lane_pole* lane_state*}]
 set_input_delay {*}$outside -max [expr {$register_to_pin + $spine_wire}] $lane_inputs
-set_input_delay {*}$outside -min 0 $lane_inputs
+set_input_delay {*}$outside -min $input_min $lane_inputs
 
 # coefficient word from the lane copy
 # It leaves the lane copy's read port about 310 ps after the clock at the slow corner (its
@@ -57,7 +66,7 @@ set_input_delay {*}$outside -min 0 $lane_inputs
 set coef_read_access 310
 set coef_data [get_ports lane_coef_data*]
 set_input_delay {*}$outside -max [expr {$coef_read_access + $spine_wire / 2}] $coef_data
-set_input_delay {*}$outside -min 0 $coef_data
+set_input_delay {*}$outside -min $input_min $coef_data
 
 # chain input
 # It goes through the multiply-add in the same cycle. Lane i takes it from lane i-1's pin register
@@ -71,7 +80,7 @@ set hop_feed 30
 set hop_uncertainty 25
 set chain_in [get_ports chain_in_ps*]
 set_input_delay {*}$outside -max [expr {$register_to_pin + $hop_feed - $hop_uncertainty}] $chain_in
-set_input_delay {*}$outside -min 0 $chain_in
+set_input_delay {*}$outside -min $input_min $chain_in
 
 # outputs to the spine and to the neighbour
 set lane_outputs [get_ports {lane_coef_read lane_coef_addr* lane_out_valid lane_out_code* lane_out_corr* chain_out_ps*}]
@@ -85,10 +94,10 @@ set scan_share [expr {0.3 * $core_period}]
 set scan_inputs [get_ports scan_in*]
 set scan_outputs [get_ports scan_out*]
 set_input_delay {*}$outside -max $scan_share $scan_inputs
-set_input_delay {*}$outside -min 0 $scan_inputs
+set_input_delay {*}$outside -min $input_min $scan_inputs
 set_output_delay {*}$outside -max $scan_share $scan_outputs
 set_output_delay {*}$outside -min 0 $scan_outputs
 if {$mode ne "func"} {
     set_input_delay {*}$outside -max $scan_share [get_ports scan_en]
-    set_input_delay {*}$outside -min 0 [get_ports scan_en]
+    set_input_delay {*}$outside -min $input_min [get_ports scan_en]
 }

@@ -42,18 +42,27 @@ set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
+# early inputs
+# The integration notes give the chip the inputs' hold slack as its allowance for early arrival.
+# The ECO stage sets INPUT_HOLD_ALLOWANCE so that its repair keeps that slack: every input then
+# arrives that much sooner in its timing. Sign-off and the hand-off views read the plain budget.
+set input_min 0
+if {[info exists ::env(INPUT_HOLD_ALLOWANCE)]} {
+    set input_min [expr {-$::env(INPUT_HOLD_ALLOWANCE)}]
+}
+
 # compute clock interfaces
 set core_outside [at_mean_arrival clk_core]
 
 # sample input, south edge
 set samples [get_ports {smp_valid smp_code*}]
 set_input_delay {*}$core_outside -max 320 $samples
-set_input_delay {*}$core_outside -min 0 $samples
+set_input_delay {*}$core_outside -min $input_min $samples
 
 # pass-through, south edge in and north edge out
 set through_in [get_ports thru_in_*]
 set_input_delay {*}$core_outside -max 440 $through_in
-set_input_delay {*}$core_outside -min 0 $through_in
+set_input_delay {*}$core_outside -min $input_min $through_in
 set through_out [get_ports thru_out_*]
 set_output_delay {*}$core_outside -max 440 $through_out
 set_output_delay {*}$core_outside -min 0 $through_out
@@ -66,13 +75,13 @@ set_output_delay {*}$core_outside -min 0 $dac
 # observation samples, west edge
 set observation [get_ports obs_*]
 set_input_delay {*}$core_outside -max 400 $observation
-set_input_delay {*}$core_outside -min 0 $observation
+set_input_delay {*}$core_outside -min $input_min $observation
 
 # register port, west edge
 set register_outside [at_mean_arrival clk_reg]
 set register_inputs [get_ports {reg_req reg_we reg_addr* reg_wdata*}]
 set_input_delay {*}$register_outside -max 1800 $register_inputs
-set_input_delay {*}$register_outside -min 0 $register_inputs
+set_input_delay {*}$register_outside -min $input_min $register_inputs
 set register_outputs [get_ports {reg_ack reg_rdata*}]
 set_output_delay {*}$register_outside -max 1800 $register_outputs
 set_output_delay {*}$register_outside -min 0 $register_outputs
@@ -96,16 +105,16 @@ set scan_outputs [get_ports scan_out*]
 foreach outside [list $core_outside $register_outside] inputs [list $core_scan_inputs $register_scan_inputs] \
     outputs [list $core_scan_outputs $register_scan_outputs] {
     set_input_delay {*}$outside -max $scan_share $inputs
-    set_input_delay {*}$outside -min 0 $inputs
+    set_input_delay {*}$outside -min $input_min $inputs
     set_output_delay {*}$outside -max $scan_share $outputs
     set_output_delay {*}$outside -min 0 $outputs
 }
 if {$mode ne "func"} {
     set scan_enable [get_ports scan_en]
     set_input_delay {*}$core_outside -max $scan_share $scan_enable
-    set_input_delay {*}$core_outside -min 0 $scan_enable
+    set_input_delay {*}$core_outside -min $input_min $scan_enable
     set_input_delay {*}$register_outside -max $scan_share -add_delay $scan_enable
-    set_input_delay {*}$register_outside -min 0 -add_delay $scan_enable
+    set_input_delay {*}$register_outside -min $input_min -add_delay $scan_enable
 }
 if {$mode eq "func"} {
     # scan_out carries chain data only while shifting; in func mode the last flops of the chains

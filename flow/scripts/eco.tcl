@@ -8,6 +8,12 @@ file mkdir $results
 
 source [file join $::env(FLOW_SCRIPTS_DIR) routed_timing.tcl]
 
+# The inputs are repaired to the hold slack that the chip is given as its allowance for early
+# arrival, which lies above the ECO's margin for the other paths.
+if { [env_var_exists_and_non_empty ECO_INPUT_HOLD_ALLOWANCE] } {
+  set ::env(INPUT_HOLD_ALLOWANCE) $::env(ECO_INPUT_HOLD_ALLOWANCE)
+}
+
 set spef $::env(RESULTS_DIR)/6_final.spef
 if { ![file exists $spef] } {
   error "eco: $spef is missing"
