@@ -63,14 +63,18 @@ export POST_CTS_TCL = $(FLOW_SCRIPTS_DIR)/clock_tree_repair.tcl
 export LEVEL_SDC = $(SDC_FILE)
 
 # Hold is repaired at global route with a margin, the largest loss of hold slack at FF from that
-# estimate to sign-off on paths from registers and macros (3.2 ps on the first tile at 800 ps,
-# make check-hold-margin), rounded up. Inputs are left to the ECO stage, because the estimate
-# reads their wire from the pin about 10 ps slower than the extraction. The ECO pads every end
-# under its own margin on the extracted wires, at least the largest loss of any class of path from
-# its timing to sign-off's (4.33 ps on inputs at release 2.0, make check-hold-margin), rounded up.
+# estimate to the ECO stage's timing on paths from registers and macros (3.23 ps on release 2.1's
+# tile, make check-hold-margin), rounded up. The ECO stage times the final wires with the
+# parasitics that sign-off reads, and pads every end under its own margin: the largest residual of
+# its timing against sign-off's on the internal paths at SS or FF plus their loss to flat timing
+# (2.38 ps on scan links at SS, 1.12 ps plus 0.05 ps at FF, make correlation), rounded up. The
+# inputs keep the hold slack of release 2.1, 5.0 ps at FF, which the chip is given as its allowance
+# for early arrival: with the inputs' residual of 1.18 ps they need 6.2 ps in the ECO stage's timing,
+# 4 ps above its margin.
 export SETUP_SLACK_MARGIN = 10
 export HOLD_SLACK_MARGIN = 4
-export ECO_HOLD_SLACK_MARGIN = 5
+export ECO_HOLD_SLACK_MARGIN = 3
+export ECO_INPUT_HOLD_ALLOWANCE = 4
 
 # finishing; the typical corner serves the tile's typical timing view
 export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES)

@@ -100,17 +100,18 @@ export SETUP_SLACK_MARGIN = 5
 # Hold is repaired once, at global route, where the clock's routes are known. The tree's estimate
 # draws the clock wires without their routes, and the global routes brought the registers' clock
 # 8 ps later on average and up to 19 ps, so hold repaired after the tree was partly wasted and
-# partly undone. The margin is the largest loss of hold slack at FF from global route to sign-off
-# on paths from registers and macros (10.0 ps on the first top at 800 ps, make
-# check-hold-margin). The inputs lost up to 20 ps, because the estimate reads their wire from the
-# pin to its port buffer slower than the extraction, so no margin there reached them. The ECO
-# stage pads every end under its own margin on the extracted wires, where its timing is within
-# 6.15 ps of sign-off's (2.9 ps on inputs). At 7 ps (run 91) the inputs still came out the
-# thinnest class at sign-off (+5.3 ps, against +7.6 ps on macro paths), so they get the same
-# 10 ps as the other paths at global route.
+# partly undone. The margin is the largest loss of hold slack at FF from global route to the ECO
+# stage's timing on paths from registers and macros (11.50 ps on release 2.1's top, into the
+# capture SRAMs' write data, make check-hold-margin), rounded up. The ECO stage times the final
+# wires with the parasitics that sign-off reads and pads every end under its own margin: the
+# largest residual of its timing against sign-off's on the internal paths plus their loss to flat
+# timing (1.00 ps on scan links at FF plus 0.59 ps, make correlation), rounded up. The inputs keep
+# release 2.1's 8.6 ps at FF, the chip's allowance for early arrival: with their residual of
+# 1.07 ps they need 9.6 ps in the ECO stage's timing, 8 ps above its margin.
 export CTS_HOLD_REPAIR = 0
-export HOLD_SLACK_MARGIN = 10
-export ECO_HOLD_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 12
+export ECO_HOLD_SLACK_MARGIN = 2
+export ECO_INPUT_HOLD_ALLOWANCE = 8
 
 # finishing: the tile's layout goes into the top's GDS, and M8 and M9 get a resistance for the
 # drop analysis
