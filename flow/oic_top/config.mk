@@ -95,7 +95,13 @@ export CLOCK_SLEW_LIMIT = 55
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS_DIR)/clock_tree_repair.tcl
 export LEVEL_SDC = $(SDC_FILE)
-export SETUP_SLACK_MARGIN = 5
+
+# Timing repair gives the slack above its margin to area and threshold voltage, so the top's worst
+# path lands anywhere above it: +26.9 ps at release 2.0 and +19.1 ps at 2.1 on the block-state loop,
+# whose cells the global-route repair moved from SLVT to LVT with no failing end in view, and
+# +17.4 ps in the flow on the LMS unit with the 2.2 margins. The margin is the setup that the top must
+# keep at sign-off, release 2.1's +19.1 ps, rounded up.
+export SETUP_SLACK_MARGIN = 20
 
 # Hold is repaired once, at global route, where the clock's routes are known. The tree's estimate
 # draws the clock wires without their routes, and the global routes brought the registers' clock
