@@ -8,6 +8,10 @@ from pathlib import Path
 
 from hold_classes import CLASSES, path_class
 
+# Output ports are a class of their own here: their budgets count from a reference register that
+# the flow's two-corner session and sign-off's one-corner sessions choose apart.
+NAMES = CLASSES + ["outputs"]
+
 NEAR = 0.5
 
 
@@ -53,7 +57,7 @@ def read_ends(path, side):
 
 def summarize(differences):
     rows = {}
-    for name in CLASSES + ["all"]:
+    for name in NAMES + ["all"]:
         members = [item for item in differences if name == "all" or item[0] == name]
         if not members:
             rows[name] = None
@@ -97,7 +101,10 @@ def main():
     # the class follows sign-off's startpoint, since the worst path can start elsewhere in the flow
     differences = []
     for key in compared:
-        name = path_class(key[1], signoff[key]["start"], arguments.tile_copies)
+        if key[0].startswith("output"):
+            name = "outputs"
+        else:
+            name = path_class(key[1], signoff[key]["start"], arguments.tile_copies)
         differences.append((name, flow[key]["slack"] - signoff[key]["slack"], key))
 
     window = "all ends" if math.isinf(arguments.window) else f"ends under {arguments.window:g} ps in either table"
@@ -110,7 +117,7 @@ def main():
     print(f"{'class':10s} {'ends':>6s} {'mean':>7s} {'largest +':>10s} {'largest -':>10s} {'over 0.5':>8s}  "
           "endpoints of the largest + and -")
     rows = summarize(differences)
-    for name in CLASSES + ["all"]:
+    for name in NAMES + ["all"]:
         row = rows[name]
         if row is None:
             print(f"{name:10s} {0:6d}")

@@ -41,14 +41,15 @@ def test_classes_counted():
     result = run(FLOW, SIGNOFF, "--side", "min", "--tile-copies", "--tolerance", "0.5")
     assert result.returncode == 0, result.stdout
     table = rows(result.stdout)
-    assert [table[name][1] for name in ("inputs", "registers", "macros", "scan", "all")] == ["1", "2", "2", "1", "6"]
+    assert [table[name][1] for name in ("inputs", "registers", "macros", "scan", "outputs", "all")] == \
+        ["1", "1", "2", "1", "1", "6"]
     assert table["macros"][3:5] == ["+0.40", "-0.30"]
     assert table["inputs"][2] == "+0.20"
 
 
 def test_tile_copies_rule():
     table = rows(run(FLOW, SIGNOFF, "--side", "min").stdout)
-    assert table["macros"][1] == "1" and table["registers"][1] == "3"
+    assert table["macros"][1] == "1" and table["registers"][1] == "2" and table["outputs"][1] == "1"
 
 
 def test_shifted_end_fails(tmp_path):
