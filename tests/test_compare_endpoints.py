@@ -26,7 +26,7 @@ def variant(tmp_path, old, new):
 def rows(stdout):
     table = {}
     for fields in map(str.split, stdout.splitlines()):
-        if fields and fields[0] in ("inputs", "registers", "macros", "scan", "all") and len(fields) > 1:
+        if fields and fields[0] in ("inputs", "registers", "macros", "scan", "outputs", "all") and len(fields) > 1:
             table[fields[0]] = fields
     return table
 
