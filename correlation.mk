@@ -5,8 +5,11 @@
 CORRELATION := build/correlation
 CORRELATION_MODES := func shift
 CORRELATION_SIGNOFF ?= build/signoff
-CORRELATION_WINDOW ?= 30
 correlation_copies_oic_top = --tile-copies
+
+# In shift mode the router's timer lists no setup check at the scan-enable pins and a few scan
+# ports, which sign-off reads with over 6 ns of the 10 ns shift period to spare.
+correlation_untimed_shift_max = --untimed-over 1000
 
 # $(1) level, $(2) mode
 define correlation_table_rules
@@ -23,7 +26,7 @@ $(foreach level,$(LEVELS),$(foreach mode,$(CORRELATION_MODES),$(eval $(call corr
 # $(1) level, $(2) mode, $(3) corner, $(4) side: slack of every end, flow minus sign-off, by class
 correlation_compare = ( $(PYTHON) scripts/compare_endpoints.py --flow $(CORRELATION)/$(1)/$(2)/$(3).tsv \
 	--signoff $(CORRELATION_SIGNOFF)/$(1)/timing/$(2)/$(3)/sta.tsv --side $(4) --level $(1) --label "$(2) $(3)" \
-	$(correlation_copies_$(1)) --window $(CORRELATION_WINDOW) --table $(CORRELATION)/$(1)/$(2)_$(3)_$(4).tsv \
+	$(correlation_copies_$(1)) $(correlation_untimed_$(2)_$(4)) --table $(CORRELATION)/$(1)/$(2)_$(3)_$(4).tsv \
 	> $(CORRELATION)/$(1)/$(2)_$(3)_$(4).txt; status=$$$$?; cat $(CORRELATION)/$(1)/$(2)_$(3)_$(4).txt; exit $$$$status )
 
 .PHONY: correlation test-correlation

@@ -84,6 +84,8 @@ def main():
     parser.add_argument("--tolerance", type=float, metavar="PS",
                         help="fail when a compared end differs by more")
     parser.add_argument("--table", type=Path, help="write a per-end TSV")
+    parser.add_argument("--untimed-over", type=float, metavar="PS",
+                        help="ends only in sign-off's table with more slack than this are listed, not failed")
     arguments = parser.parse_args()
 
     try:
@@ -96,6 +98,12 @@ def main():
     common = sorted(set(flow) & set(signoff))
     only_flow = sorted(set(flow) - set(signoff))
     only_signoff = sorted(set(signoff) - set(flow))
+    # The router's timer lists no setup check at some scan pins in shift mode, where sign-off reads
+    # them with most of the 10 ns shift period to spare; such ends are counted apart.
+    untimed = []
+    if arguments.untimed_over is not None:
+        untimed = [key for key in only_signoff if signoff[key]["slack"] > arguments.untimed_over]
+        only_signoff = [key for key in only_signoff if key not in untimed]
     compared = [key for key in common if min(flow[key]["slack"], signoff[key]["slack"]) < arguments.window]
 
     # the class follows sign-off's startpoint, since the worst path can start elsewhere in the flow
@@ -113,6 +121,10 @@ def main():
     print(f"{' ' * len(title)}  sign-off {arguments.signoff}")
     print(f"ends: {len(common)} in both, {len(only_flow)} only in the flow's table, "
           f"{len(only_signoff)} only in sign-off's; compared: {len(compared)} ({window})")
+    if untimed:
+        least = min(signoff[key]["slack"] for key in untimed)
+        print(f"ends that only sign-off times, all over {arguments.untimed_over:g} ps: {len(untimed)}, "
+              f"least slack {least:.1f} ps")
     print("slack difference, flow minus sign-off, ps")
     print(f"{'class':10s} {'ends':>6s} {'mean':>7s} {'largest +':>10s} {'largest -':>10s} {'over 0.5':>8s}  "
           "endpoints of the largest + and -")

@@ -96,3 +96,16 @@ def test_unread_row_fails(tmp_path):
 def test_missing_file_fails(tmp_path):
     result = run(tmp_path / "absent.tsv", SIGNOFF, "--side", "min")
     assert result.returncode == 1 and result.stdout.startswith("FAIL") and "missing" in result.stdout
+
+
+def test_untimed_ends_over_the_limit_are_listed(tmp_path):
+    text = SIGNOFF.read_text()
+    line = "slack\tmax\tsetup\t0\t0.240000\tu_ingress.code_q[3]$_DFF_P_/D\tsmp_code[3]\n"
+    assert line in text
+    path = tmp_path / "flow.tsv"
+    path.write_text(text.replace(line, ""))
+    result = run(path, SIGNOFF, "--side", "max", "--untimed-over", "100")
+    assert result.returncode == 0, result.stdout
+    assert "ends that only sign-off times, all over 100 ps: 1, least slack 240.0 ps" in result.stdout
+    result = run(path, SIGNOFF, "--side", "max", "--untimed-over", "300")
+    assert result.returncode == 1 and "FAIL 1 ends only in sign-off's table" in result.stdout
