@@ -529,3 +529,91 @@ rehearsals' sign-off and the bench's renewal.
      - ``make test-locked-bench`` in CI: the held update passes at 800 ps with
        seeds 2, 11, 17, 21, 26, 29, 35 and 39, and fails on a flipped and on
        a stale register read.
+
+
+Release 2.2
+===========
+
+Release 2.2 changes how the flow extracts its routed layouts and derives its
+hold margins again, so it had the same review. One independent pass read the
+specification, the plan with the correlation of the flow's extraction, release
+2.1's record and its two extractions of each level, and worked cases through
+the parasitics, the hold margins at both corners, the inputs' slack, the
+global-route margin and the spare lattice.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 33 30 24
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - J1
+     - serious
+     - The flow's SPEF already holds the kit's via resistance and its summed
+       resistance is within 2% of sign-off's, while its capacitance is 11.5%
+       (tile) and 7.6% (top) higher with another split between ground and
+       coupling. Setting via resistance in the flow would leave the gap and
+       the 0.5 ps aim out of reach.
+     - The two SPEFs are compared net by net first. No setting of the
+       router's extraction closes the gap, so every extraction of the flow is
+       OpenROAD's, with the kit's rules and via resistances, and the router's
+       failure is recorded with its figures. No scaling factor.
+     - ``scripts/compare_spef.py`` on release 2.1's and 2.2's layouts
+       (``make correlation``), tools' log of the extraction settings, record
+       *Release 2.2 extraction correlation*.
+   * - J2
+     - serious
+     - Hold at SS is repaired with the same margin and not compared. After
+       the top's ECO the flow read +20.8 ps at SS and sign-off +18.33 ps, so
+       an SS end padded to +1 ps with that loss would read -1.5 ps.
+     - Hold is compared end by end at SS and at FF in both modes, and each
+       class's margin is the larger residual of the two corners plus the
+       level-to-flat term.
+     - ``make correlation`` (both modes, setup at SS, hold at SS and FF) and
+       ``make check-hold-margin`` at both corners in the release run.
+   * - J3
+     - serious
+     - The top's inputs land at the ECO margin, and the integration notes give
+       their +8.6 ps to the chip as its allowance for early arrival. A 1 ps
+       margin would leave ``smp_*`` and ``thru_in_*`` near +1 ps, so a chip
+       built to release 2.1 would fail hold when 2.2 replaces it.
+     - The inputs keep at least release 2.1's hold slack at each corner. The
+       ECO stage repairs them to an allowance of their own above its margin
+       (``ECO_INPUT_HOLD_ALLOWANCE``); only the internal classes get the
+       lowered margin.
+     - ``make check-hold-margin`` (input floors of release 2.1 at SS and FF)
+       and ``make hold-classes`` at both levels and flat.
+   * - J4
+     - minor
+     - Margins set on one layout before the floorplan changes are not measured
+       again, and the rule drops the level-to-flat term and the ECO stage's
+       accepted short ends.
+     - ``make check-hold-margin`` runs at SS and FF on the release layouts in
+       the release run, with the flat term.
+     - The release run.
+   * - J5
+     - minor
+     - Deriving the global-route margin from all classes would raise the
+       top's to about 16 ps (release 2.0 measured 10 to 20 ps, costing 2,173
+       cells), against the aim of fewer hold buffers.
+     - It is derived from register and macro paths only.
+     - Hold buffers by level against release 2.1 in the record.
+   * - J6
+     - minor
+     - Stacked spare pairs also stand beside the master copy (3.7 um apart).
+       Dropping one of each pair to keep a full pitch would raise the spine's
+       largest distance from 24.4 to about 25.6 um, over the 25 um bound.
+     - A minimum distance of half the pitch. A displaced lattice point moves
+       along its row or column to the nearest free place that keeps it.
+     - ``make check-spares`` (smallest distance between clusters, and the
+       distance bounds).
+   * - J7
+     - minor
+     - Comparing total capacitance and summed resistance alone can match
+       while the split between ground and coupling differs twofold, which a
+       chip's crosstalk analysis reads.
+     - Ground and coupling capacitance are compared per net as well.
+     - ``scripts/compare_spef.py``.

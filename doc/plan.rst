@@ -1258,6 +1258,48 @@ under 30 ps and fails when a class loses more than the margin.
      - 6.74 ps, macros
      - 10 ps
 
+From release 2.2 on, the ECO stage times the final wires with the
+parasitics that sign-off reads (Extraction), so what it still reads
+differently from sign-off is its timer's residual alone. Each margin is
+derived from that residual, measured end by end by ``make correlation`` and
+``make check-hold-margin``:
+
+- the global-route margin is the largest loss of hold slack at FF from global
+  route to the ECO stage's timing on paths from registers and macros, rounded
+  up, since the ECO stage pads what global route leaves (Design review, J5);
+- the ECO stage's margin is the larger of the internal classes' (registers,
+  macros, scan links) worst residual at SS and at FF, plus their loss from the
+  level alone to flat timing, rounded up to a whole picosecond and at least
+  1 ps (J2, J4);
+- the inputs keep at least release 2.1's hold slack at sign-off at each corner,
+  which the integration notes give the chip as its allowance for early
+  arrival (J3). The ECO stage repairs them to its margin plus an allowance of
+  their own (``ECO_INPUT_HOLD_ALLOWANCE``), which the constraints take off
+  every input's minimum delay in the ECO stage's timing only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Level
+     - Global route
+     - ECO stage
+     - Inputs
+   * - Tile
+     - 3.23 ps, 4 ps
+     - scan links 2.38 ps at SS (1.12 + 0.05 ps at FF), 3 ps
+     - floor 5.01 ps at FF, residual 1.18 ps, allowance 4 ps
+   * - Top
+     - 11.50 ps (capture SRAMs' write data), 12 ps
+     - scan links 1.00 + 0.59 ps at FF, 2 ps
+     - floor 8.57 ps at FF, residual 1.07 ps, allowance 8 ps
+
+The figures were measured on release 2.1's layouts with the new extraction.
+The release run measures them again on its own layouts and fails where a
+class needs more than the margin in use or an input ends under its floor. The
+input floors are release 2.1's worst input hold at sign-off: 20.75 ps at SS
+and 5.01 ps at FF in the tile, 21.53 ps and 8.57 ps at the top.
+
 Hold at the top's inputs must pass both in the top's sign-off and in flat
 timing at SS and FF (Design review, G5). The top's sign-off counts its input
 budgets from the mean clock arrival at its own registers, whereas flat timing
@@ -1295,9 +1337,9 @@ ECO stage
 ---------
 
 The layout of each level ends with an ECO stage on the routed database. It
-reads the flow's final database and extracted parasitics, and times them at the
-slow and fast corners with the same parasitics, as the flow's final report
-does. It counts the setup and hold endpoints that fail and those that lie
+reads the flow's final database and the parasitics that sign-off would extract
+from it (Extraction), and times them at the slow and fast corners with the same
+parasitics. It counts the setup and hold endpoints that fail and those that lie
 inside the level's margins, and the slew, capacitance and fanout violations.
 Endpoints inside a margin are reported but not repaired, because the routed
 flow leaves some there and sign-off judges slack against zero.
@@ -1313,6 +1355,32 @@ writes its database as the input of the flow's final steps in a separate flow
 variant (``eco``), from which the flow writes the final database, DEF, netlist,
 parasitics and GDS. It fails, and hands nothing on, when the router leaves
 violations or when any timing or limit violation remains.
+
+Extraction
+----------
+
+From release 2.2 on, every extraction of the flow is OpenROAD's: the final
+stage, the ECO stage's new wires, the timing views, flat timing and the
+hand-off parasitics. ``flow/scripts/extract.tcl`` reads the routed DEF with
+its LEFs, sets the kit's via resistances from its layer RC script on the cut
+layers and extracts with the kit's rules, as sign-off does, and its file
+equals sign-off's in every line but the date. The ECO stage writes its
+repaired database to a DEF, extracts it so and reads the file back for its
+timing. The router's own extraction of the final layout is kept beside
+(``6_final.router.spef``) for the record only. It read 12.16 pF of net
+capacitance on release 2.1's tile against sign-off's 10.90 pF, and 97.09
+against 90.19 pF on the top, the excess in ground capacitance growing with
+wire length, and none of its settings brought it to sign-off's figures
+(record *Release 2.2 extraction correlation*).
+
+The ECO stage's timer still reads some ends apart from sign-off's on the same
+parasitics. Port paths differ most: each budget counts from the register
+nearest the mean clock arrival, which the ECO stage chooses over both corners
+at once and sign-off at each corner alone, so outputs read up to 42 ps worse
+in the ECO stage and inputs up to 2.5 ps better. On internal paths the ECO
+stage reads setup at most 0.4 ps and hold at most 1.2 ps better than sign-off,
+and a few paths through long or heavily loaded nets up to 25 ps worse. The
+hold margins above cover the first kind.
 
 Changes after the freeze
 ------------------------
@@ -1439,8 +1507,8 @@ already scanned, and the scan shift check covers every spare flop.
    * - Top
      - lattice of pitch 22 um over the spine, doubled within 120 um of the
        west edge, and one beside each group of hop pins
-     - 72
-     - 864
+     - 64
+     - 768
      - 25 um
 
 The largest distance is the bound on the Manhattan distance from any
@@ -1448,8 +1516,17 @@ standard cell of the level (at the top, of the spine) to the nearest spare of
 each function, which ``make check-spares`` measures on the routed layout. On
 the top's lattice the points stand 44 um apart in a row and the rows at most
 22 um apart, offset by half a row, with the outer rows on the spine's edges.
-A lattice point that falls on a memory moves to the nearest free place
-within 20 um, and is dropped if no row lies that close.
+No two clusters stand closer than half the pattern's pitch, centre to centre
+(5.58 um in the tile, 11 um at the top). The clusters beside the hop pins are
+placed first. A lattice point whose place falls on a memory, or too near a
+cluster already placed, moves along its lattice row or column to the nearest
+free place within 20 um that keeps that distance, and is dropped where none
+is left. Release 2.1 moved such points to the nearest free place in any
+direction, which stacked three clusters beside the capture SRAMs and pairs
+3.7 um apart beside the master copy (Design review, J6). Release 2.2 drops
+those eight points, which all fell where the memories leave no rows, and
+keeps 64 clusters (1.81% of the routed cells) with every function within
+24.4 um.
 
 A metal-only change uses the spares of the cluster nearest to the logic that
 it changes. Its inputs come off the tie nets, its new nets are routed in the
@@ -1479,3 +1556,11 @@ takes the outline of release 2.0. A netlist closed at 800 ps also meets
 
 Release 2.0 implements the block again at 800 ps, with the monitor in the
 top's RTL as the patch of release 1.2 wrote it.
+
+Release 2.1 added the spare cells and their two rehearsed metal-only changes
+to release 2.0, with the same RTL, outline, pins and port budgets. Release 2.2
+replaces it as the 10 GS/s chip's hand-off with the same RTL (``36700a4``),
+function, outline, pins, pin order and port budgets: the flow extracts its
+routed layouts as sign-off does (Extraction), its hold margins come from the
+measured residual (Hold margins), its spare clusters keep half a pitch apart
+(Spare cells), and the hand-off parasitics are the signed-off extraction.
