@@ -126,9 +126,9 @@ def main():
             if under:
                 status = 1
 
+    # A corner whose internal ends all stand above the window asks for no margin; SS often does.
     if largest is None:
-        print(f"  no internal endpoint under {arguments.window:g} ps, so no margin")
-        status = 1
+        print(f"  no internal endpoint under {arguments.window:g} ps, so this corner asks for no margin")
     else:
         print(f"{arguments.level} ECO hold margin from the residual at {arguments.corner}: {largest[0]:.2f} ps "
               f"on {largest[1]}, so {max(1, math.ceil(largest[0] - 1e-9))} ps ({arguments.margin:g} ps in use)")

@@ -199,10 +199,13 @@ def main():
         return 1
 
     if arguments.eco:
+        # At a corner where no register or macro path comes near the margin (SS, as a rule), global
+        # route needs no margin for it.
         if register_loss is None:
-            print(f"FAIL hold differences: {arguments.level} at {arguments.corner} has no register or macro path "
-                  f"near the margin, so no global-route margin")
-            return 1
+            print(f"{arguments.level} global-route hold margin from the differences at {arguments.corner}: "
+                  f"no register or macro path within {arguments.window:g} ps of the margin, so none "
+                  f"({arguments.margin:g} ps in use)")
+            return 0
         print(f"{arguments.level} global-route hold margin from the differences at {arguments.corner}: "
               f"{register_loss:.2f} ps on register and macro paths, so {math.ceil(register_loss - 1e-9)} ps "
               f"({arguments.margin:g} ps in use)")

@@ -421,10 +421,10 @@ def test_hold_differences_eco_margin_from_register_paths(tmp_path):
            "so 4 ps (10 ps in use)" in result.stdout
 
 
-def test_hold_differences_eco_without_register_paths_fails(tmp_path):
+def test_hold_differences_eco_without_register_paths_asks_no_margin(tmp_path):
     result = hold_differences_eco(tmp_path, [("c/D", "in", 9.0), ("e/D", "f/QN", 70.0)])
-    assert result.returncode == 1
-    assert "FAIL hold differences: lane at ff has no register or macro path near the margin" in result.stdout
+    assert result.returncode == 0, result.stdout
+    assert "no register or macro path within 20 ps of the margin, so none" in result.stdout
 
 
 # Every loaded net of the small top and block, driver first, for parasitics that annotate them all;
