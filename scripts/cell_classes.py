@@ -18,6 +18,7 @@ ROLES = {"-", "clock", "scan_en"}
 # classes in the order of the table: key, title, stage shown
 CLASSES = [
     ("synthesized", "synthesized logic", "1_synth"),
+    ("spares", "spare cells", "2_floorplan"),
     ("ports", "port buffers", "3_3_place_gp"),
     ("scan_ports", "scan port buffers", "3_3_place_gp"),
     ("placement_buffers", "timing-driven placement buffers", "3_3_place_gp"),
@@ -39,9 +40,11 @@ DESIGN_REPAIR = r"(load_slew|max_cap|max_length|wire|fanout)\d+"
 SETUP_REPAIR = r"(rebuffer|remap|split|clone|gate_clone)\d+"
 HOLD_REPAIR = r"hold\d+"
 CLOCK_TREE = r"clk(buf|load|inv)_.*"
+SPARE = r"spare_\d+_(nand2|nor2|inv0|inv1|buf|xor2|aoi21|oai21|flop0|flop1)"
 
 # names new at each stage, by class; the first that matches wins
 NAME_RULES = {
+    "base/2_floorplan": [("spares", SPARE)],
     "base/3_3_place_gp": [("ports", PORT), ("scan_ports", SCAN_PORT), ("placement_buffers", DESIGN_REPAIR),
                           ("placement_buffers", SETUP_REPAIR)],
     "base/3_4_place_resized": [("ports", PORT), ("scan_ports", SCAN_PORT), ("placement_repair", DESIGN_REPAIR)],

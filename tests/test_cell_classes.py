@@ -160,3 +160,14 @@ def test_signoff_power_that_differs_fails(tmp_path):
     result = classes(tmp_path, cases)
     assert result.returncode != 0
     assert "sign-off's power less its macros 0.300 mW" in result.stdout
+
+
+def test_spare_cells_have_a_class_of_their_own():
+    sys.path.insert(0, str(ROOT / "scripts"))
+    import cell_classes
+
+    row = ("NAND2x2_ASAP7_75t_L", 0.2, "cell", "-")
+    assert cell_classes.classify("spare_07_nand2", "base/2_floorplan", row) == "spares"
+    assert cell_classes.classify("spare_07_flop1", "base/2_floorplan", ("SDFHx1_ASAP7_75t_L", 0.3, "cell", "-")) == "spares"
+    assert cell_classes.classify("spare_07_tiehi", "base/2_floorplan", ("TIEHIx1_ASAP7_75t_L", 0.1, "tie", "-")) == "taps_ties"
+    assert cell_classes.classify("spare_07_mux", "base/2_floorplan", row) is None
