@@ -16,81 +16,102 @@ function in Escalante-OIC plan.
 Releases
 ========
 
-Two releases serve the two grades of the chip, release 2.1 at 10 GS/s and
-release 1.2.1 at 9 GS/s. Release 2.1 replaces release 2.0, which the table
-keeps for comparison. All three have the same ports, register map, pin order,
-layers, supplies and latency in cycles, and a release 1.2 driver works with
-all of them.
+Two releases serve the two grades of the chip, release 2.2 at 10 GS/s and
+release 1.2.1 at 9 GS/s. Release 2.2 replaces release 2.1, which replaced
+release 2.0, and the table keeps both for comparison. All four have the same
+ports, register map, pin order, layers, supplies and latency in cycles, and a
+release 1.2 driver works with all of them.
 
 .. list-table::
    :header-rows: 1
-   :widths: 19 27 27 27
+   :widths: 16 21 21 21 21
 
    * - Figure
+     - Release 2.2
      - Release 2.1
      - Release 2.0
      - Release 1.2.1
    * - DAC rate, ``clk_core``
      - 10 GS/s, 800 ps (1.25 GHz)
      - 10 GS/s, 800 ps (1.25 GHz)
+     - 10 GS/s, 800 ps (1.25 GHz)
      - 9 GS/s, 888.9 ps (1.125 GHz)
    * - Release run
+     - run 106, commit in the README's Releases
      - run 100, commit ``d81dba5``
      - run 95, commit ``601eadd``
      - run 81, commit ``9e52c06``
    * - Hand-off views
+     - ``make handoff`` at the release commit
      - ``make handoff`` at commit ``d81dba5``
      - ``make handoff`` at commit ``601eadd``
      - ``make handoff`` at commit ``9e52c06``
    * - Outline
      - top 397.44 x 179.01 um, tile 90.72 x 35.64 um
-     - the same as release 2.1
+     - the same as release 2.2
+     - the same as release 2.2
      - top 395.712 x 177.12 um, tile 90.288 x 35.1 um
    * - Pin positions
      - Escalante-OIC interface, Pin order
-     - the same as release 2.1
+     - the same as release 2.2
+     - the same as release 2.2
      - the same order, with the centres of the interface document at commit
        ``9e52c06``
    * - Limit monitor
      - in the top's RTL
      - in the top's RTL
+     - in the top's RTL
      - functional ECO on the routed top of release 1.1
    * - Spare cells
-     - 21 clusters in the tile, 72 at the top (Spare cells and metal-only
+     - 21 clusters in the tile, 64 at the top (Spare cells and metal-only
        changes)
+     - 21 clusters in the tile, 72 at the top
      - none
      - none
 
-Release 2.1 is the 10 GS/s grade and the main line. It is release 2.0 with
-spare cells at both levels, and it replaces release 2.0 in place. The RTL
-(unchanged since commit ``36700a4``), function, outline, pins, pin order, port
-budgets and modes are the same, and the LEF pins, supply pins and pin order
-file of its views match release 2.0's exactly. The layouts of both levels are
-new, with the spare clusters placed first and the placement, clock trees and
-hold repair built around them. Timing, power, clock arrivals, the delays of
-the hand-off constraints, the clock tree paths of the Liberty views, the drop
-and the scan chain lengths are therefore given anew in these notes. A chip
-that balanced its clock tree to release 2.0's views must balance it again to
-release 2.1's, whose clock tree paths at SS are about 11 ps shorter for
-``clk_core`` and about 33 ps shorter for ``clk_reg`` (Clocks). Release 2.0's
-figures are those of these notes at commit ``167dbf7``.
+Release 2.2 is the 10 GS/s grade and the main line, and it replaces release
+2.1 in place. The RTL (unchanged since commit ``36700a4``), function, outline,
+pins, pin order, port budgets and modes are the same, and the LEF pins, supply
+pins and pin order file of its views match release 2.1's exactly. For the chip
+it differs from release 2.1 in these points:
 
-The outline of releases 2.0 and 2.1 is larger than release 1.2.1's and the
-pins move with it, so neither can replace release 1.2.1 in place. Release
+- The parasitics of the views are the signed-off extraction (Hand-off views).
+  Release 2.1 handed off the router's own extraction, which read 11.5% more
+  net capacitance than sign-off's on release 2.1's tile and 7.6% on its top,
+  with a different split between ground and coupling capacitance.
+- The layouts of both levels are new. Hold is repaired to margins derived from
+  the measured difference between the flow's timing and sign-off's, and the
+  top's spare clusters stand at least half a lattice pitch apart, which leaves
+  64 clusters, 8 fewer than in release 2.1. Timing, power, clock arrivals, the
+  delays of the hand-off constraints, the drop and the scan chain lengths are
+  therefore given anew in these notes.
+- The clock tree paths of the Liberty views change with the new clock trees.
+  At SS those of the top are up to 4.6 ps shorter for ``clk_core`` and up to
+  2.1 ps shorter for ``clk_reg``, and the tile's change by at most 0.6 ps
+  (Clocks). A chip that balanced its clock tree to release 2.1's views must
+  balance it again to release 2.2's.
+
+The hold slack of the block's inputs, which is the chip's allowance for early
+arrival, is at least release 2.1's at each corner at the top's sign-off (Port
+budgets). Release 2.1's figures are those of these notes at commit
+``714c5ba``, and release 2.0's at commit ``167dbf7``.
+
+The outline of releases 2.0 to 2.2 is larger than release 1.2.1's and the
+pins move with it, so none of them can replace release 1.2.1 in place. Release
 1.2.1 remains the 9 GS/s chip's hand-off until that chip takes the new
 outline. It builds from its commit, and its figures are those of these notes
 at commit ``dd7bb43``, which recorded it. A netlist closed at 800 ps also
 meets 888.9 ps.
 
-The figures in the rest of this document are those of release 2.1. Its
-layouts are those of runs 97 (tile) and 98 (top), which passed sign-off
-(``SIGNOFF PASS``, 27 checks at the tile and 29 at the top) together with the
-project's own checks and both equivalence proofs (record *Release 2.1 spare
-cells*). Run 100, its release run, one ``make signoff
-SIGNOFF_FLAGS=--release`` of a fresh clone of commit ``d81dba5`` with an
-empty build folder, rebuilt both layouts with the same routed DEF and netlist
-at each level and passed sign-off at both levels under the release bars,
-together with the project's own checks and both equivalence proofs. Figures that rest on the SRAMs' generated views are
+The figures in the rest of this document are those of release 2.2. Its
+layouts are those of run 105, the release candidate, which passed sign-off at
+both levels (``SIGNOFF PASS``) together with the project's own checks and both
+equivalence proofs (record *Release 2.2 extraction correlation*). Run 106, its
+release run, is one ``make signoff SIGNOFF_FLAGS=--release`` of a fresh clone
+of the release commit with an empty build folder. It rebuilds both
+layouts with the same routed DEF and netlist at each level and signs them off
+under the release bars, together with the project's own checks and both
+equivalence proofs. Figures that rest on the SRAMs' generated views are
 estimates (Estimates).
 
 
@@ -147,7 +168,13 @@ and ``build/handoff/oic_tile``.
        netlist instantiates ``oic_tile`` and the SRAM cells by name.
    * - Parasitics
      - ``LEVEL.spef``
-     - Flat timing with the routed netlist.
+     - Flat timing with the routed netlist. The file is OpenROAD's extraction
+       of the final layout with the kit's rules and via resistances, as
+       sign-off extracts it, and equals sign-off's file in every net (total,
+       ground and coupling capacitance and resistance), which ``make
+       correlation`` checks. The router's own extraction, which read 11.5%
+       more net capacitance at the tile and 7.8% more at the top on these
+       layouts, is no longer handed off.
    * - Constraints
      - ``LEVEL_MODE_CORNER.sdc`` for the modes ``func`` and ``shift`` and
        the corners ``ss`` and ``ff``
@@ -200,24 +227,24 @@ minimum output delay the early arrival negated.
      - Late
    * - ``clk_core``
      - SS
-     - ``u_block_state.g_branch[0].broadcast_state[1][15]``
-     - 308.753 ps
-     - 360.018 ps
+     - ``u_lms.pick_error[6]``
+     - 296.917 ps
+     - 344.201 ps
    * - ``clk_core``
      - FF
-     - ``u_capture.code_write_data[58]``
-     - 183.250 ps
-     - 211.189 ps
+     - ``u_lms.branch[0].u_branch.gain_change[7]``
+     - 178.589 ps
+     - 205.535 ps
    * - ``clk_reg``
      - SS
-     - ``u_register_bridge.held_wdata[19]``
-     - 120.153 ps
-     - 143.312 ps
+     - ``u_register_bridge.reg_rdata[20]``
+     - 116.075 ps
+     - 138.749 ps
    * - ``clk_reg``
      - FF
-     - ``u_register_bridge.held_wdata[8]``
-     - 69.756 ps
-     - 82.200 ps
+     - ``u_register_bridge.held_wdata[20]``
+     - 67.648 ps
+     - 79.803 ps
 
 The functional ports then carry these delays in ``oic_top_func_ss.sdc`` and
 ``oic_top_func_ff.sdc`` (the ``shift`` files give the same numbers for these
@@ -233,32 +260,32 @@ ports).
      - FF, maximum and minimum
    * - ``smp_valid``, ``smp_code``
      - input 320 ps
-     - 680.018, 308.753 ps
-     - 531.189, 183.250 ps
+     - 664.201, 296.917 ps
+     - 525.535, 178.589 ps
    * - ``thru_in_valid``, ``thru_in_data``
      - input 440 ps
-     - 800.018, 308.753 ps
-     - 651.189, 183.250 ps
+     - 784.201, 296.917 ps
+     - 645.535, 178.589 ps
    * - ``obs_valid``, ``obs_data``
      - input 400 ps
-     - 760.018, 308.753 ps
-     - 611.189, 183.250 ps
+     - 744.201, 296.917 ps
+     - 605.535, 178.589 ps
    * - ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata``
      - input 1.8 ns
-     - 1,943.312, 120.153 ps
-     - 1,882.200, 69.756 ps
+     - 1,938.749, 116.075 ps
+     - 1,879.803, 67.648 ps
    * - ``dac_valid``, ``dac_code``, ``dac_corr``
      - output 360 ps
-     - -0.018, -308.753 ps
-     - 148.811, -183.250 ps
+     - 15.799, -296.917 ps
+     - 154.465, -178.589 ps
    * - ``thru_out_valid``, ``thru_out_data``
      - output 440 ps
-     - 79.982, -308.753 ps
-     - 228.811, -183.250 ps
+     - 95.799, -296.917 ps
+     - 234.465, -178.589 ps
    * - ``reg_ack``, ``reg_rdata``
      - output 1.8 ns
-     - 1,656.688, -120.153 ps
-     - 1,717.800, -69.756 ps
+     - 1,661.251, -116.075 ps
+     - 1,720.197, -67.648 ps
 
 The input budgets assume a BUFx4_ASAP7_75t_L driving each input, and the
 output budgets a load of 10 fF on each output, about 50 um of wire to an input
@@ -271,13 +298,51 @@ The block was closed with a minimum input delay of 0 ps from the reference
 arrival on every input, so it needs no hold time from outside beyond that. An
 input launched by a ``clk_core`` or ``clk_reg`` edge must not change at the
 block's pin before that edge reaches the reference register (its early
-arrival above). The worst input hold at FF is +8.6 ps at the top's sign-off
-(run 98) and +9.1 ps in flat timing (runs 97 and 98), both from
-``smp_code[103]`` to ``u_ingress.input_code[6][7]``. That is all the margin
-that an input has for arriving early. Flat timing counts the budgets from the
-mean arrival over every register of the block, tiles included, and the top's
-sign-off from the mean over the top's own registers, so the two readings
-differ slightly.
+arrival above). The hold slack of the inputs is all the margin that an input
+has for arriving early, and release 2.2 keeps at least release 2.1's at each
+corner at the top's sign-off, so a chip built to release 2.1 keeps its
+margin.
+
+.. list-table:: Worst input hold
+   :header-rows: 1
+   :widths: 14 8 30 24 24
+
+   * - Level
+     - Corner
+     - Sign-off
+     - Flat timing
+     - Release 2.1
+   * - ``oic_top``
+     - FF
+     - +9.04 ps, ``reg_wdata[10]`` to ``u_register_bridge.held_wdata[10]``
+     - +9.04 ps, the same path
+     - +8.6 ps at sign-off, +9.1 ps flat, ``smp_code[103]`` to
+       ``u_ingress.input_code[6][7]``
+   * - ``oic_top``
+     - SS
+     - +26.16 ps, ``reg_wdata[10]`` to ``u_register_bridge.held_wdata[10]``
+     - +21.55 ps, ``smp_code[95]`` to ``u_ingress.input_code[5][15]``
+     - +21.53 ps at sign-off
+   * - ``oic_tile``
+     - FF
+     - +6.13 ps, ``lane_coef_data[34]`` to ``u_correction.coefficient[34]``
+     - \-
+     - +5.0 ps at sign-off
+   * - ``oic_tile``
+     - SS
+     - +20.75 ps, ``lane_pole_power[23]`` to
+       ``u_full_state.lane_branch[1].one[6]``
+     - \-
+     - +20.75 ps at sign-off
+
+Flat timing counts the budgets from the mean arrival over every register of
+the block, tiles included, and the top's sign-off from the mean over the top's
+own registers, so the two readings differ. The chip drives only the top's
+inputs, and its allowance is the smaller of the two readings at each corner,
++9.0 ps at FF and +21.5 ps at SS. At FF the flat reading is 0.06 ps below
+release 2.1's. In flat timing the tile's inputs are paths inside the block,
+so the table gives no flat figure for them. The tile's ``scan_in`` ports are
+counted with the scan links and read +15.4 ps at SS and +7.2 ps at FF.
 
 
 Clocks
@@ -287,14 +352,15 @@ Both clocks enter as ports and are buffered inside the block. ``clk_core``
 enters at the centre of the south edge and feeds the top's registers, the
 eight tile clock pins and a separate buffer at each SRAM. ``clk_reg`` enters
 on the west edge and feeds only the register bridge's front end. The
-arrivals below are the clock report's (``make check-clocks``, runs 97 and 98,
+arrivals below are the clock report's (``make check-clocks``, run 105,
 routed and extracted), each the midpoint of a register's early and late
 arrival. They count from the input of the BUFx4_ASAP7_75t_L that the
-constraints place in front of each clock port. The flow's stage report of the
-routed top, which reads the tiles as their views, gives the top's registers
-within 0.1 ps of these figures and the tile clock pins 2.0 to 2.3 ps earlier.
-The spare flops are ``clk_core`` registers like any other (Spare cells and
-metal-only changes), 144 at the top and 42 in each tile.
+constraints place in front of each clock port. On release 2.1's layouts the
+flow's stage report of the routed top, which reads the tiles as their views,
+gave the top's registers within 0.1 ps of these figures and the tile clock
+pins 2.0 to 2.3 ps earlier (release 2.1). The spare flops are ``clk_core``
+registers like any other (Spare cells and metal-only changes), 128 at the top
+and 42 in each tile.
 
 .. list-table::
    :header-rows: 1
@@ -303,21 +369,21 @@ metal-only changes), 144 at the top and 42 in each tile.
    * - Clock and sinks
      - SS
      - FF
-   * - ``clk_core``, the top's 7,230 registers
-     - 319.9 to 344.9 ps, mean 334.6 ps
-     - 184.0 to 207.3 ps, mean 197.3 ps
+   * - ``clk_core``, the top's 7,214 registers
+     - 303.1 to 333.5 ps, mean 320.7 ps
+     - 182.6 to 200.4 ps, mean 192.2 ps
    * - ``clk_core``, the tiles' 18,208 registers
-     - 313.7 to 336.9 ps
-     - 185.7 to 204.5 ps
+     - 297.9 to 328.7 ps
+     - 181.0 to 202.2 ps
    * - ``clk_core``, the eight tile clock pins
-     - 174.4 to 185.3 ps
-     - 103.9 to 113.7 ps
+     - 159.5 to 176.6 ps
+     - 99.4 to 111.3 ps
    * - ``clk_reg``, 87 registers
-     - 131.0 to 134.8 ps, mean 131.7 ps
-     - 75.3 to 80.0 ps, mean 76.0 ps
+     - 126.9 to 129.3 ps, mean 127.4 ps
+     - 73.0 to 75.7 ps, mean 73.7 ps
 
-The tile clock pins lie within 10.9 ps of each other at SS and 9.8 ps at FF,
-and the top's registers at the lane ports lie within 18.4 ps (SS) and 13.2 ps
+The tile clock pins lie within 17.1 ps of each other at SS and 11.9 ps at FF,
+and the top's registers at the lane ports lie within 19.9 ps (SS) and 10.0 ps
 (FF) of the mean arrival inside the tile that they serve.
 
 The Liberty views are written without the input driver, so their clock tree
@@ -326,20 +392,24 @@ paths start at the clock pin itself. For a rising clock with a transition of
 
 .. list-table::
    :header-rows: 1
-   :widths: 36 32 32
+   :widths: 28 24 24 24
 
    * - View and clock pin
      - SS, minimum and maximum
      - FF, minimum and maximum
+     - Change from release 2.1, SS and FF
    * - ``oic_top_func``, ``clk_core``
-     - 284.8, 331.3 ps
-     - 173.9, 203.8 ps
+     - 280.2, 329.9 ps
+     - 173.7, 203.3 ps
+     - -4.6, -1.4 ps and -0.2, -0.5 ps
    * - ``oic_top_func``, ``clk_reg``
-     - 103.7, 114.6 ps
-     - 65.1, 73.5 ps
+     - 102.2, 112.5 ps
+     - 64.0, 70.3 ps
+     - -1.5, -2.1 ps and -1.1, -3.2 ps
    * - ``oic_tile_func``, ``clk_core``
-     - 134.4, 157.8 ps
-     - 81.1, 95.8 ps
+     - 134.0, 157.3 ps
+     - 81.0, 95.9 ps
+     - -0.4, -0.6 ps and -0.1, +0.2 ps
 
 The ``shift`` views carry the same paths. Each view holds them as a table
 over the pin's transition, from 0 to about 300 ps. Because the views start at
@@ -377,7 +447,7 @@ The reason for each length and the full lists are in Escalante-OIC plan,
 Clocks, resets and modes. At power-up both resets must stay low, with both
 clocks running and ``scan_en`` low, until each has seen its minimum number of
 cycles. They may then rise in either order. The four-state simulation
-(``make check-xprop``, runs 97 and 98) starts from unknown state in this way,
+(``make check-xprop``, run 105) starts from unknown state in this way,
 releases each reset after exactly its minimum length, and finds ``dac_valid``
 known and low from the third ``clk_core`` edge and ``reg_ack`` from the third
 ``clk_reg`` edge, on the RTL, the synthesized netlists and the routed
@@ -396,7 +466,7 @@ Scan
 
 The block has full scan with muxed scan flops and 48 chains, which never mix
 clock domains. The chain lengths are those traced from the routed netlists of
-runs 97 and 98, and they count the spare flops, which are links of the
+run 105, and they count the spare flops, which are links of the
 ``clk_core`` chains (Spare cells and metal-only changes).
 
 .. list-table::
@@ -414,13 +484,13 @@ runs 97 and 98, and they count the spare flops, which are links of the
    * - Fifteen of the top
      - [46:32]
      - ``clk_core``
-     - 481 or 482
+     - 480 or 481
    * - One of the top
      - [47]
      - ``clk_reg``
      - 87
 
-A load of all 25,514 flops takes 569 shift cycles. The scan shift simulation
+A load of all 25,498 flops takes 569 shift cycles. The scan shift simulation
 (``make check-scan``) shifted 697 cycles, the longest chain and 128 more,
 through every chain of both levels and passed. In the ``shift`` mode
 ``scan_en`` is high and both clock ports run at 10 ns (100 MHz). ``scan_in``
@@ -517,23 +587,29 @@ these notes.
    * - ``oic_tile``
      - grid of 7 by 3 over the core
      - 21
-     - 252, 2.06% of 12,254
+     - 252, 2.06% of 12,253
      - 12.10 um (at most 15 um)
    * - ``oic_top``
      - lattice over the spine, denser within 120 um of the west edge, and
        one cluster beside each group of hop pins
-     - 72
-     - 864, 2.07% of 41,780
-     - 24.52 um (at most 25 um)
+     - 64
+     - 768, 1.81% of 42,317
+     - 24.35 um (at most 25 um)
 
 The largest distance is the Manhattan distance from a standard cell of the
 level to the nearest spare of a function, the largest over all cells and
-functions, as ``make check-spares`` measures it on the routed layout (runs
-97 and 98). At both levels it is set by the XOR2. Every standard cell of the
-top stands in the spine. The tables below give the spare cells of each level
-by function and the lower left corner of each cluster in the level's own
-frame, as ``scripts/check_spares.py`` writes them from the routed DEF. The
-clusters of the upper row of tiles are mirrored with the tile (Instances).
+functions, as ``make check-spares`` measures it on the routed layout (run
+105). It is set by the XOR2 in the tile and by the buffer at the top. Every
+standard cell of the top stands in the spine. No two clusters stand closer
+than half the pattern's pitch, centre to centre, and the closest pairs are
+11.07 um apart in the tile and 11.04 um at the top. A lattice point of the
+top that falls on a memory moves along its lattice row or column, and it is
+dropped where no place is left. Release 2.1 kept such points beside the
+capture SRAMs and the master copy, a few micrometres apart, and release 2.2
+drops 8 of them. The tables below give the spare cells of each level by
+function and the lower left corner of each cluster in the level's own frame,
+as ``scripts/check_spares.py`` writes them from the routed DEF. The clusters
+of the upper row of tiles are mirrored with the tile (Instances).
 
 .. include:: spare_clusters_oic_tile.rst
 
@@ -547,7 +623,7 @@ clock pins are sinks of ``clk_core``'s tree on its leaf nets, with no clock
 gate ahead of them, so a flop taken into use needs no clock wire of its own
 and is already balanced with the registers around it. SE is on the scan
 enable's tree. The chains take the spare flops by location like any other
-``clk_core`` flop: the tile's 42 lie in its four chains and the top's 144 in
+``clk_core`` flop: the tile's 42 lie in its four chains and the top's 128 in
 ten of its fifteen ``clk_core`` chains, and the ``clk_reg`` chain holds none.
 A flop that a change takes into use therefore stays scanned with no change
 to any chain, and the scan shift check covers every spare.
@@ -563,9 +639,9 @@ Metal-only changes
 A metal-only change is made on a copy of the release's routed database and
 only rewires spare cells. No cell is added, removed, moved or resized, and
 the fill, base layers, pins and outline stay as the release put them. Each
-level has one rehearsed change, made on release 2.1 by ``make rehearsals``
-(run 99). The rehearsals are not part of release 2.1, whose spares are all
-unused. A change runs in these steps:
+level has one rehearsed change, made by ``make rehearsals`` on release 2.1,
+and run 107 makes both again on release 2.2. The rehearsals are not part of
+release 2.2, whose spares are all unused. A change runs in these steps:
 
 #. The change to the RTL and the testbench, and to the reference model where
    it needs one, is a patch ``eco/NAME/NAME.patch``. Make applies it with
@@ -623,16 +699,19 @@ unused. A change runs in these steps:
      - returns the net that the anchor finder found for ``KEY``
 
 The tile's configuration takes the synthesis of the patched copy as the
-reference of the equivalence proof, which proved every register. At the top
-the equivalence checker left 96 registers of the block state's products
-undecided against the patched copy's synthesis, so the top's configuration
-takes the release's synthesized netlist with the same change made again on it
-(``scripts/rehearsal_netlist.py``). The match with the patched RTL then rests
-on sign-off's comparison of the netlist with the RTL, which proved 6,905 of
-7,227 registers and found no difference in the rest over 64 random runs of
-20,000 cycles.
+reference of the equivalence proof, which proved every register on release
+2.1. At the top the equivalence checker left 96 registers of the block
+state's products undecided against the patched copy's synthesis (release
+2.1), so the top's configuration takes the release's synthesized netlist with
+the same change made again on it (``scripts/rehearsal_netlist.py``). The match
+with the patched RTL then rests on sign-off's comparison of the netlist with
+the RTL, which on release 2.1 proved 6,905 of 7,227 registers and found no
+difference in the rest over 64 random runs of 20,000 cycles.
 
-.. list-table:: Rehearsals on release 2.1 (run 99)
+The figures of the table below are release 2.1's, until run 107 makes the
+rehearsals again on release 2.2.
+
+.. list-table:: Rehearsals on release 2.1
    :header-rows: 1
    :widths: 28 36 36
 
@@ -711,21 +790,20 @@ and ``make check-ir-budget`` sums the two levels' sign-off figures.
      - Limit
    * - VDD
      - 0.046%
-     - 0.865%
-     - 0.911%
+     - 0.866%
+     - 0.912%
      - 2%
    * - VSS
      - 0.046%
-     - 0.850%
-     - 0.896%
+     - 0.852%
+     - 0.898%
      - 2%
 
-The top's worst point reads 6.05 mV on VDD and 5.95 mV on VSS, both at the
+The top's worst point reads 6.06 mV on VDD and 5.96 mV on VSS, both at the
 lane 7 coefficient SRAM (``u_coef_lane7.u_macro``), and the tile's worst
 reads 0.32 mV on either rail. The top's drop rests on the SRAMs' power and is
 an estimate. Power was read at TT and 1.25 GHz on the bench's sustained
-workload, which sends eight valid samples a cycle (sign-off of runs 97 and
-98).
+workload, which sends eight valid samples a cycle (sign-off of run 105).
 
 .. list-table::
    :header-rows: 1
@@ -734,9 +812,9 @@ workload, which sends eight valid samples a cycle (sign-off of runs 97 and
    * - Part
      - Power
    * - Standard cells of the top
-     - 16.66 mW
+     - 16.68 mW
    * - Eight tiles, 3.67 mW each
-     - 29.32 mW
+     - 29.33 mW
    * - Nine coefficient SRAMs, as their Liberty views state
      - 61.77 mW
    * - Two capture SRAMs, as their Liberty views state
@@ -744,7 +822,7 @@ workload, which sends eight valid samples a cycle (sign-off of runs 97 and
    * - Eleven SRAMs, the allowance
      - 23.93 mW
    * - Total
-     - 138.66 mW
+     - 138.69 mW
 
 Sign-off adds an allowance for each SRAM to the power that its view states,
 and the same total sets the drop. The allowance is the specification's 1.5 mW
@@ -838,7 +916,7 @@ falling arc. A gate whose ``ENA`` or ``SE`` is held at 1, as ``SE`` is
 throughout ``shift``, would otherwise pass no rising edge, and the registers
 behind it would go untimed.
 
-Flat timing of runs 97 and 98 passed in both modes:
+Flat timing of run 105 passed in both modes:
 
 .. list-table::
    :header-rows: 1
@@ -849,24 +927,118 @@ Flat timing of runs 97 and 98 passed in both modes:
      - Hold
      - Into lane 4 from the hop register, setup
    * - SS, func
-     - +15.4 ps
-     - +17.4 ps
-     - +61.5 ps
+     - +24.7 ps
+     - +21.1 ps
+     - +75.3 ps
    * - SS, shift
-     - +6,101.7 ps
-     - +17.4 ps
+     - +6,109.7 ps
+     - +21.1 ps
      - \-
    * - FF, func
-     - +206.5 ps
-     - +7.4 ps
+     - +215.7 ps
+     - +7.0 ps
      - \-
    * - FF, shift
-     - +6,431.4 ps
-     - +7.4 ps
+     - +6,430.9 ps
+     - +7.0 ps
      - \-
 
-The worst flat hold is a scan link inside the tiles
-(``u_partial_sum.u_line.store[3].entry[29]``, equal in every copy).
+The worst flat hold at FF is a scan link inside the tiles
+(``u_partial_sum.u_line.store[4].entry[29]`` to
+``u_partial_sum.u_line.store[3].entry[29]``, equal in every copy), and at SS
+the write data of the code capture SRAM (``u_capture.code_write_data[102]``
+to ``u_capture_code.u_macro/wd_in[102]``).
+
+
+Timing with the hand-off views
+==============================
+
+``make handoff`` reads each level back in a fresh timer session with the
+hand-off netlist, Liberty views, SPEF and constraints, as the chip's timer
+would, and compares its worst slacks with those that the same session reads
+with the project's constraints. The reading equals sign-off's to 0.001 ps in
+every hold figure and in setup at SS in the ``func`` mode. Setup at FF, where
+the worst paths are the top's pass-through inputs with over 200 ps to spare,
+reads 0.15 ps more, and setup in ``shift`` up to 0.6 ps more.
+
+.. list-table:: Worst slack read back from the hand-off files, and sign-off's
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - Level, mode
+     - Setup, SS
+     - Hold, SS
+     - Setup, FF
+     - Hold, FF
+   * - ``oic_top``, func
+     - +34.994 ps, +34.994 ps
+     - +21.058 ps, +21.058 ps
+     - +216.192 ps, +216.046 ps
+     - +9.039 ps, +9.039 ps
+   * - ``oic_top``, shift
+     - +6,141.412 ps, +6,140.815 ps
+     - +21.058 ps, +21.058 ps
+     - +6,457.052 ps, +6,456.907 ps
+     - +9.039 ps, +9.039 ps
+   * - ``oic_tile``, func
+     - +19.096 ps, +19.096 ps
+     - +15.362 ps, +15.362 ps
+     - +78.473 ps, +78.473 ps
+     - +6.130 ps, +6.131 ps
+   * - ``oic_tile``, shift
+     - +30.183 ps, +30.183 ps
+     - +15.362 ps, +15.362 ps
+     - +78.474 ps, +78.473 ps
+     - +6.130 ps, +6.131 ps
+
+The flow's own timing reads the same parasitics as sign-off. ``make
+correlation`` sets the ECO stage's slack at every end beside sign-off's. The table gives the largest differences,
+the flow's slack less sign-off's, so a positive figure means that the flow
+reads more slack.
+
+.. list-table:: The flow's timing against sign-off, run 105
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Level, check
+     - Registers, macros and scan links
+     - Inputs
+     - Outputs
+   * - ``oic_tile``, setup at SS
+     - +2.3 to -15.0 ps
+     - +2.4 to -8.3 ps
+     - -8.9 to -21.7 ps
+   * - ``oic_tile``, hold at SS
+     - +2.4 to -13.3 ps
+     - +2.5 to -10.7 ps
+     - -8.9 to -21.5 ps
+   * - ``oic_tile``, hold at FF
+     - +1.1 to -7.4 ps
+     - +1.2 to -6.6 ps
+     - -4.6 to -11.7 ps
+   * - ``oic_top``, setup at SS
+     - +0.5 to -17.0 ps
+     - +0.4 to -0.4 ps
+     - -12.9 to -38.1 ps
+   * - ``oic_top``, hold at SS
+     - +0.5 to -26.3 ps
+     - +0.4 to -1.8 ps
+     - -7.9 to -38.1 ps
+   * - ``oic_top``, hold at FF
+     - +0.3 to -13.8 ps
+     - +0.3 to -1.7 ps
+     - -4.2 to -21.2 ps
+
+Port paths differ most, because the flow chooses the reference register of
+each port budget over both corners at once and sign-off at each corner alone.
+Outputs therefore read worse in the flow, and in the tile the inputs and the
+links from a ``scan_in`` port read up to 2.4 ps better. The large negative
+figures on internal ends were traced to the delay that the flow's timer
+computes on long or heavily loaded nets and to other worst paths through
+non-unate cells (record *Release 2.2 extraction correlation*). The hold
+repair's margins cover the positive differences (Escalante-OIC plan, Hold
+margins). The chip times the block with the views and parasitics above, so
+these differences do not reach it.
 
 
 Pass-through
@@ -892,9 +1064,9 @@ are generated from it with the ratios of the kit's cells, about 1.5 to SS and
 0.75 to FF (Escalante-OIC plan, Memories). Each figure that rests on these
 views is therefore an estimate: the slack of each SRAM path, the clock arrival
 at the SRAMs, the SRAMs' power and the top's drop. Among them is the thinnest
-hold at FF of an SRAM path at the top's sign-off, +13.6 ps into the write data
-of the master coefficient SRAM (``u_coef_store.g_copy[4].data[6]`` to
-``u_coef_master.u_macro/wdata_in[6]``, run 98).
+hold at FF of an SRAM path at the top's sign-off, +11.6 ps into the write data
+of lane 3's coefficient SRAM (``u_coef_store.g_copy[3].data[30]`` to
+``u_coef_lane3.u_macro/wdata_in[30]``, run 105).
 
 
 Open items
@@ -912,7 +1084,8 @@ Open items
   driver on its own, so the clock report and the Liberty views' clock tree
   paths are not reconciled.
 - The metal-only procedure was rehearsed once at each level, on copies of
-  runs 97 and 98. A change whose nearest cluster has no free spare of a
+  release 2.1's layouts (runs 97 and 98). Run 107 makes both rehearsals
+  again on release 2.2's. A change whose nearest cluster has no free spare of a
   function left takes one from the next cluster out, while ``make
   check-spares`` measures the distance to the nearest spare of each function,
   used or not.

@@ -1053,6 +1053,46 @@ its cell count where the stage gave no area.
      - 0, 0
      - 2,038.3 and 6,027.9
      - `031-release-2.1-spare-cells.rst`_
+   * - 102
+     - both, release 2.1's layouts (runs 97 and 98) extracted by the router with each setting and by OpenROAD, timed end by end as the ECO stage times them
+     - correlation: no router setting reaches sign-off's capacitance; OpenROAD's file equals sign-off's; ECO stage within 1.2 ps of sign-off's hold on internal paths
+     - +19.1, +19.1 (sign-off)
+     - 0
+     - +5.0, +8.6 (sign-off)
+     - \-
+     - 0, 0
+     - 2,038.3 and 6,027.9
+     - `032-release-2.2-extraction-correlation.rst`_
+   * - 103
+     - both, OpenROAD extraction in the flow, spare clusters half a pitch apart, release 2.1's margins
+     - sign-off of the tile, SIGNOFF PASS; the top's stopped after its timing checks
+     - +19.1, +26.4
+     - 0
+     - +5.0, +9.0
+     - 0
+     - 0, 0
+     - 2,038.2 and 5,974 (flow)
+     - `032-release-2.2-extraction-correlation.rst`_
+   * - 104
+     - both, margins from the residual (4 and 3 + 4 ps tile, 12 and 2 + 8 ps top)
+     - top's ECO stage failed: one input 0.5 ps under its margin after routing; top +17.4 ps in the flow
+     - +14.9, +17.4 (flow)
+     - 0
+     - +3.3, -0.5 (flow, with the inputs' allowance)
+     - 0
+     - 0, 0
+     - 2,036 and 6,036 (flow)
+     - `032-release-2.2-extraction-correlation.rst`_
+   * - 105
+     - both, top setup margin 20 ps, ECO hold repair 1 ps past its margin
+     - sign-off, SIGNOFF PASS at both levels, every project check, correlation and hold margins passed, figures recorded
+     - +19.1, +35.0
+     - 0
+     - +6.1, +9.0
+     - 0
+     - 0, 0
+     - 2,036.0 and 6,037.5
+     - `032-release-2.2-extraction-correlation.rst`_
 
 .. _001-trial-synthesis.rst: 001-trial-synthesis.rst
 .. _002-first-placement.rst: 002-first-placement.rst
@@ -1085,3 +1125,4 @@ its cell count where the stage gave no area.
 .. _029-release-2.0-first-pass.rst: 029-release-2.0-first-pass.rst
 .. _030-release-2.0-closure.rst: 030-release-2.0-closure.rst
 .. _031-release-2.1-spare-cells.rst: 031-release-2.1-spare-cells.rst
+.. _032-release-2.2-extraction-correlation.rst: 032-release-2.2-extraction-correlation.rst
