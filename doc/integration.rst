@@ -639,8 +639,8 @@ Metal-only changes
 A metal-only change is made on a copy of the release's routed database and
 only rewires spare cells. No cell is added, removed, moved or resized, and
 the fill, base layers, pins and outline stay as the release put them. Each
-level has one rehearsed change, made by ``make rehearsals`` on release 2.1,
-and run 107 makes both again on release 2.2. The rehearsals are not part of
+level has one rehearsed change, made by ``make rehearsals`` on release 2.1
+and again on release 2.2. The rehearsals are not part of
 release 2.2, whose spares are all unused. A change runs in these steps:
 
 #. The change to the RTL and the testbench, and to the reference model where
@@ -708,10 +708,10 @@ with the patched RTL then rests on sign-off's comparison of the netlist with
 the RTL, which on release 2.1 proved 6,905 of 7,227 registers and found no
 difference in the rest over 64 random runs of 20,000 cycles.
 
-The figures of the table below are release 2.1's, until run 107 makes the
-rehearsals again on release 2.2.
+The table gives the rehearsals made on release 2.2's layouts (run 105), whose
+layouts the release run rebuilds.
 
-.. list-table:: Rehearsals on release 2.1
+.. list-table:: Rehearsals on release 2.2
    :header-rows: 1
    :widths: 28 36 36
 
@@ -724,30 +724,29 @@ rehearsals again on release 2.2.
      - the output valid held low for the first block after a reset, with the
        tile's ports unchanged
    * - Spares used
-     - clusters 26 and 48: 2 AOI21, 1 OAI21, 4 inverters, 1 flop
+     - clusters 25 and 43: 2 AOI21, 1 OAI21, 4 inverters, 1 flop
      - clusters 08 and 18: 1 OAI21, 2 NOR2, 2 inverters, 1 flop
    * - Cells added, removed, moved, resized
      - 0, 0, 0, 0
      - 0, 0, 0, 0
    * - Nets rerouted
-     - 18 (at most 36), all of them nets whose pins the change moved
-     - 16 (at most 30), one of them a neighbour that the router moved
+     - 19 (at most 36)
+     - 17 (at most 30)
    * - Layers changed
      - M1 to M7 and V1 to V6
      - M1 to M5 and V1 to V4
    * - Used spare flop in scan
-     - ``spare_26_flop0``, chain 36 (481 flops)
+     - ``spare_25_flop0``, chain 36 (481 flops)
      - ``spare_18_flop0``, chain 3 of the tile (569 flops)
    * - Scan shift
      - 48 chains, 697 cycles, passed
      - 4 chains, 697 cycles, passed
    * - Setup at SS, hold at FF
-     - +19.1 ps, +8.6 ps
-     - +21.7 ps, +5.3 ps
+     - +35.0 ps, +9.0 ps
+     - +21.7 ps, +7.0 ps
    * - Sign-off
-     - ``SIGNOFF PASS``, 30 checks
-     - ``SIGNOFF PASS``, 28 checks
-
+     - ``SIGNOFF PASS``
+     - ``SIGNOFF PASS``
 
 Power
 =====

@@ -373,6 +373,16 @@ global-route margin, now derived from register and macro paths against the ECO s
 timing, is 12 ps instead of 10 ps, which added 324 buffers at global route, while the ECO stage
 added 25 fewer. The buffers' power fell, since the new ones stand on quiet paths.
 
+Rehearsals
+----------
+
+``make rehearsals`` on run 105's layouts, with the configurations unchanged, took clusters 25 and 43
+at the top and 08 and 18 in the tile (the spare check's numbering of release 2.2), changed no cell
+and rerouted 19 and 17 nets (bounds 36 and 30) on M1 to M7 and M1 to M5. The tile's rehearsal
+passed sign-off (SIGNOFF PASS, 28 checks) and the scan shift through both netlists passed. The
+top's failed only its record, on the same 32 excepted ends as the top itself, and was signed off
+again with ``--record`` to renew its figures.
+
 Not run or open
 ---------------
 
@@ -382,5 +392,14 @@ Not run or open
 - The tile's inputs keep release 2.1's slack exactly at SS (+20.75 ps on
   ``lane_pole_power[23]``, whose path no release changed), and a ``scan_in`` link of the tile
   reads +15.4 ps at SS against release 2.1's +18.9 ps, within the scan links' margin.
+- ``make test-eco`` was run on run 105's tile. The repaired case, the unrepairable one and the one
+  without parasitics pass; the case whose route is cut short to one iteration fails, because the
+  router now finishes the ECO stage's 36 nets clean within that iteration::
+
+      FAIL eco case short_route: the stage ended with status 0
+
+  It stays in as a miss.
+- The top's inputs read +9.04 ps in flat timing at FF, 0.06 ps under release 2.1's +9.10 ps, while
+  their sign-off figure rose from +8.57 to +9.04 ps and every floor at sign-off holds.
 - The top's hold buffers rose (below the results table), since the global-route margin derived
   from register and macro paths is 12 ps, 2 ps above release 2.1's.

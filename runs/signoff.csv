@@ -52,16 +52,16 @@ oic_top-limit_saturation,bench_cycles,15215
 oic_top-limit_saturation,bench_samples_per_cycle,8
 oic_top-limit_saturation,bench_window_end_ns,12138
 oic_top-limit_saturation,bench_window_start_ns,8862
-oic_top-limit_saturation,cell_area_um2,6027.88
+oic_top-limit_saturation,cell_area_um2,6074.23
 oic_top-limit_saturation,core_area_um2,38954.3
 oic_top-limit_saturation,die_area_um2,71145.7
-oic_top-limit_saturation,excepted_endpoints,15200
+oic_top-limit_saturation,excepted_endpoints,15168
 oic_top-limit_saturation,exceptions,11
-oic_top-limit_saturation,hold_slack_ns,0.008599
+oic_top-limit_saturation,hold_slack_ns,0.009041
 oic_top-limit_saturation,max_delays_ns,14.8
 oic_top-limit_saturation,period_ns,0.8
-oic_top-limit_saturation,power_mw,138.666
-oic_top-limit_saturation,setup_slack_ns,0.019077
+oic_top-limit_saturation,power_mw,138.686
+oic_top-limit_saturation,setup_slack_ns,0.034994
 oic_top-limit_saturation,synth_cells,29570
-oic_top-limit_saturation,timed_endpoints,43940
-oic_top-limit_saturation,wire_length_um,576641
+oic_top-limit_saturation,timed_endpoints,43892
+oic_top-limit_saturation,wire_length_um,575768
