@@ -383,6 +383,31 @@ passed sign-off (SIGNOFF PASS, 28 checks) and the scan shift through both netlis
 top's failed only its record, on the same 32 excepted ends as the top itself, and was signed off
 again with ``--record`` to renew its figures.
 
+Release run
+-----------
+
+Release 2.2 is commit ``b93b58f``. Run 106 was one ``make signoff SIGNOFF_FLAGS=--release`` of a
+fresh clone of it, with the locked files beside it and an empty build folder, in 69 minutes 33
+seconds, exit 0. It checked first that every program and Python module it uses was installed, then
+rebuilt both levels with the same routed DEF and netlist as run 105 at each level, byte for byte::
+
+    SIGNOFF PASS oic_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS oic_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Every project check passed in the same run, with ``make correlation`` (the final parasitics equal to
+sign-off's on all 13,568 and 45,910 nets) and ``make check-hold-margin`` at SS and FF, and both
+routed netlists were proved equivalent to the RTL. ``runs/signoff/`` keeps the two reports and the
+excerpts of the correlation and the hold margins. CI in a fresh clone of the same commit passed its
+10 steps in 13 minutes 51 seconds, beside the release run.
+
+Run 107 was ``make rehearsals`` in the same clone at the release commit, in 38 minutes, with both
+configurations unchanged. Both rehearsals took the spares of run 105 (clusters 25 and 43 at the top,
+08 and 18 in the tile), changed no cell and rerouted 19 and 17 nets on M1 to M7 and M1 to M5, and
+the scan shift through both netlists passed with the used spare flop in its chain::
+
+    SIGNOFF PASS oic_tile-tile_first_block: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS oic_top-limit_saturation: 31 passed; not applicable: antenna, rebuilt, faults
+
 Not run or open
 ---------------
 

@@ -1093,6 +1093,26 @@ its cell count where the stage gave no area.
      - 0, 0
      - 2,036.0 and 6,037.5
      - `032-release-2.2-extraction-correlation.rst`_
+   * - 106
+     - both, clean clone of ``b93b58f`` (release 2.2)
+     - make signoff SIGNOFF_FLAGS=--release, SIGNOFF PASS at both levels, checks, correlation, hold margins at SS and FF and proofs passed, layouts equal to run 105
+     - +19.1, +35.0
+     - 0
+     - +6.1, +9.0
+     - 0
+     - 0, 0
+     - 2,036.0 and 6,037.5
+     - `032-release-2.2-extraction-correlation.rst`_
+   * - 107
+     - both, metal-only rehearsals in run 106's clone
+     - make rehearsals at the release commit, SIGNOFF PASS for both rehearsals, scan shift passed; 17 and 19 nets rerouted, no cell changed
+     - +21.7, +35.0
+     - 0
+     - +7.0, +9.0
+     - \-
+     - 0, 0
+     - 2,036.0 and 6,037.5
+     - `032-release-2.2-extraction-correlation.rst`_
 
 .. _001-trial-synthesis.rst: 001-trial-synthesis.rst
 .. _002-first-placement.rst: 002-first-placement.rst
