@@ -457,8 +457,8 @@ ends.
 
 The coefficient copies have no reset, so after power-up software must write
 all 64 words before ``dac_corr`` carries a correction. The poles clear to
-zero and take effect once written and committed, and ``dac_*`` are undefined
-for 32 cycles after ``rst_core_n`` rises (Escalante-OIC interface, Resets).
+zero and take effect once written and committed, and ``dac_code`` and
+``dac_corr`` are undefined for 32 cycles after ``rst_core_n`` rises (Escalante-OIC interface, Resets).
 
 
 Scan

@@ -422,18 +422,20 @@ of cycles.
 Reset at the port
 -----------------
 
-While ``rst_reg_n`` is low, ``reg_ack`` is low and ``reg_req`` is ignored.
-After ``rst_reg_n`` rises, the bridge takes a request as soon as its
-synchronized reset has ended and it has seen the synchronized acknowledge
-low. A master that holds ``reg_req`` high through the register reset
-therefore starts a new access, and an access that the core had already
-performed is performed a second time.
+From the third ``clk_reg`` edge after ``rst_reg_n`` falls until it rises,
+``reg_ack`` is low and ``reg_req`` is ignored. After ``rst_reg_n`` rises, the
+bridge takes a request as soon as its synchronized reset has ended and it has
+seen the synchronized acknowledge low. A master that holds ``reg_req`` high
+through the register reset therefore starts a new access, and an access that
+the core had already performed is performed a second time.
 
-While ``rst_core_n`` is low, the core performs no access. An access arriving
-then stays unacknowledged and is performed after the core reset ends. An
-acknowledge already raised is not cleared by the core reset and falls after
-the synchronized request falls, and ``reg_rdata`` of a performed read stays
-valid with it.
+The core can still perform an access in a cycle that begins up to the third
+``clk_core`` edge after ``rst_core_n`` falls, on the state of that cycle, and
+it counts as performed before the reset. From the fourth edge until the reset
+ends the core performs no access, and an access arriving then stays
+unacknowledged and is performed after the reset ends. An acknowledge already
+raised is not cleared by the core reset and falls after the synchronized
+request falls, and ``reg_rdata`` of a performed read stays valid with it.
 
 
 Register map
@@ -476,7 +478,9 @@ are cleared by writing ones.
        [1] ``start_refused``, a start found no valid capture complete or
        filling, or found an invalidated one.
        [2] ``capture_invalidated``, the switch block of a pole commit
-       entered while a capture filled or was complete.
+       entered while a capture filled, or had filled and was neither
+       consumed by an update nor discarded by an arm or a core reset, also
+       when an earlier commit had invalidated it already.
    * - 0x0003
      - ``LIMIT_EVENTS``
      - RW1C
@@ -757,8 +761,9 @@ which the core performs the access (Timing of writes).
        falls after the synchronized request falls. The reset clears whatever
        the access changed in the ``clk_core`` domain, but a coefficient word
        written by ``COEF_HI`` stays in the copies. A ``COEF_HI`` write that
-       the core performs in the first cycle of its reset stores the word
-       with a cleared lower half, as after the reset.
+       the core performs in the cycle that begins at the third ``clk_core``
+       edge after ``rst_core_n`` falls stores the word with a cleared lower
+       half, as after the reset.
    * - ``rst_core_n`` before the core performed an access, including a held
        one
      - The access is performed after the reset ends, on the reset state. A
@@ -803,8 +808,9 @@ plan, Clocks, resets and modes.
 
 While ``rst_core_n`` is low, the input register drops every block and no
 capture takes observations. ``dac_valid`` is low from the fourth ``clk_core``
-cycle after ``rst_core_n`` falls until it rises, and ``dac_*`` are undefined
-for 32 cycles after it rises. The first block after the reset starts from the
+cycle after ``rst_core_n`` falls until the first block captured after the
+reset is sent, and ``dac_code`` and ``dac_corr`` are undefined for 32 cycles
+after the rise. The first block after the reset starts from the
 held sample 0x8000 (on-count 32), zero states and zero poles, and the
 coefficient copies keep their words. Which block is the first depends on the
 phase of the rising edge, so a testbench that keeps ``smp_valid`` low for the
