@@ -2292,6 +2292,29 @@ module oic_tb;
     traffic(TRAFFIC_RANDOM, 90, 3, 5, 0, 61);
     wait_cycles(100);
 
+    // a write held by an update and a core reset during the hold: the write is performed after the reset
+    // (no valid observation, so the update changes no word)
+    reg_write(ADDRESS_EVENTS, EVENT_REFUSED);
+    obs_gap_percent = 100;
+    arm_capture(0, 0);
+    wait_status(STATUS_COMPLETE, STATUS_COMPLETE, 2000, "capture before the held write");
+    reg_write(ADDRESS_UPDATE_START, 0);
+    fork
+      begin
+        access(1, ADDRESS_LMS_STEP, 9, HELD_TIMEOUT, unused, aborted);
+        if (aborted) fail("LMS_STEP write held by an update aborted");
+        if (access_ack_cycle < core_rise_edge) fail("LMS_STEP write held by an update acknowledged before the core reset ended");
+      end
+      begin
+        wait_cycles(300);
+        core_reset();
+      end
+    join
+    expect_read(ADDRESS_LMS_STEP, 9, "LMS_STEP written during an update, held, and met by a core reset");
+    expect_read(ADDRESS_EVENTS, 0, "EVENTS after an update stopped by a core reset");
+    obs_gap_percent = 0;
+    wait_cycles(100);
+
     // both resets together, at their minimum lengths
     fork
       core_reset();
