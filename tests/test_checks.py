@@ -161,6 +161,16 @@ def test_xprop_unreset_reg_ack_fails(tmp_path):
     assert "reg_ack is x after clk_reg edge 4" in result.stdout
 
 
+def test_xprop_unknown_read_data_fails(tmp_path):
+    unknown = edited(CASES / "xprop_top.sv", tmp_path,
+                     "    if (reg_req & reg_we & ~reg_ack) begin\n      reg_rdata <= reg_wdata;\n    end\n",
+                     "    reg_rdata <= reg_wdata;\n")
+    result = xprop(tmp_path, unknown)
+    assert result.returncode != 0
+    assert "reg_rdata is xxxxxxxx with reg_ack high for the read" in result.stdout
+    assert "FAIL four-state reset, case, core_first" in result.stdout
+
+
 # flat timing and clock report on a top with two copies of a small block
 
 def flat(target, folder, netlist=CASES / "flat_small.v", sdc=CASES / "flat_small.sdc",

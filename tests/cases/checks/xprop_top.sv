@@ -54,7 +54,9 @@ module oic_top (
     end else begin
       reg_ack <= reg_req;
     end
-    reg_rdata <= reg_wdata;
+    if (reg_req & reg_we & ~reg_ack) begin
+      reg_rdata <= reg_wdata;
+    end
   end
 
   assign scan_out = '0;
