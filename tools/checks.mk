@@ -24,7 +24,7 @@ check_final = build/$(1)/flow/results/asap7/$(1)/eco
 .SECONDEXPANSION:
 
 .PHONY: checks
-checks: check-scan check-xprop check-flat-timing check-ir-budget check-vt-share check-clocks check-spares
+checks: check-scan check-xprop check-power-up check-flat-timing check-ir-budget check-vt-share check-clocks check-spares
 
 # inputs of each stage
 ifeq ($(CHECK_STAGE),placed)
@@ -124,12 +124,14 @@ check-scan-%: $(CHECK_CELLS)/stamp $$(call check_own,$$(SCAN_NETLISTS_$$*) $$(ca
 	grep -q "^SCAN PASS" $(CHECKS)/scan/$*/shift.log || status=1; \
 	test $$status = 0 && echo "PASS scan shift of $*" || { echo "FAIL scan shift of $*"; exit 1; }
 
-# four-state reset of the top, as RTL, synthesized netlist and layout netlist. The RTL run takes
-# the else branch of an if on an unknown condition, so the netlists are the strict runs.
+# four-state reset of the top, as RTL, synthesized netlist and layout netlist, with a write and a
+# read after both resets, in each order of release. The RTL run takes the else branch of an if on
+# an unknown condition, so the netlists are the strict runs.
 XPROP_FILES_rtl = $(CHECK_RTL)
 XPROP_DESIGN_rtl = design.json
 XPROP_FILES_synth = build/$(CHECK_TOP)/synth/$(CHECK_TOP).v build/$(CHECK_BLOCK)/synth/$(CHECK_BLOCK).v
 XPROP_FILES_layout = $(call check_netlist,$(CHECK_TOP)) $(call check_netlist,$(CHECK_BLOCK))
+XPROP_ORDERS = core_first register_first
 
 .PHONY: check-xprop
 check-xprop: check-xprop-rtl check-xprop-synth check-xprop-layout
@@ -138,11 +140,30 @@ check-xprop-%: $(CHECK_CELLS)/stamp $$(call check_own,$$(XPROP_FILES_$$*))
 	@$(call check_require,$(XPROP_DESIGN_$*) $(XPROP_FILES_$*))
 	mkdir -p $(CHECKS)/xprop
 	@status=0; \
-	poppy sim tests/xprop/reset_xprop_tb.sv $(XPROP_FILES_$*) $(CHECK_MACRO_MODELS) $(CHECK_CELLS)/*.v \
-	    --top reset_xprop_tb -nospecify --threads $(CHECK_THREADS) > $(CHECKS)/xprop/$*.log 2>&1 || status=1; \
-	grep -E "known|edges run|is [01xz] after|XPROP|ERROR|error" $(CHECKS)/xprop/$*.log; \
-	grep -q "^XPROP PASS" $(CHECKS)/xprop/$*.log || status=1; \
+	for order in $(XPROP_ORDERS); do \
+	    log=$(CHECKS)/xprop/$*-$$order.log; \
+	    result=0; \
+	    poppy sim tests/xprop/reset_xprop_tb.sv $(XPROP_FILES_$*) $(CHECK_MACRO_MODELS) $(CHECK_CELLS)/*.v \
+	        --top reset_xprop_tb -nospecify --threads $(CHECK_THREADS) +order=$$order > $$log 2>&1 || result=1; \
+	    grep -E "^order|known|edges run|is [01xz] after|reg_rdata|OBS_ALIGN|handshake|XPROP|ERROR|error" $$log; \
+	    grep -q "^XPROP PASS" $$log || result=1; \
+	    test $$result = 0 && echo "PASS four-state reset, $*, $$order" || { echo "FAIL four-state reset, $*, $$order"; status=1; }; \
+	done; \
 	test $$status = 0 && echo "PASS four-state reset, $*" || { echo "FAIL four-state reset, $*"; exit 1; }
+
+# Power-up of the RTL from a state that the bridge's flops can take (a write to OBS_ALIGN
+# forwarded but not acknowledged), every other flop at zero. The register must still read its
+# reset value after both resets.
+.PHONY: check-power-up
+check-power-up: $(CHECK_CELLS)/stamp
+	@$(call check_require,design.json $(CHECK_RTL))
+	mkdir -p $(CHECKS)/power_up
+	@status=0; \
+	poppy sim tests/xprop/power_up_tb.sv $(CHECK_RTL) $(CHECK_MACRO_MODELS) $(CHECK_CELLS)/*.v \
+	    --top power_up_tb -nospecify --x-initial 0 --threads $(CHECK_THREADS) > $(CHECKS)/power_up/rtl.log 2>&1 || status=1; \
+	grep -E "power-up state|unrequested|edges run|OBS_ALIGN|handshake|POWER-UP|ERROR|error" $(CHECKS)/power_up/rtl.log; \
+	grep -q "^POWER-UP PASS" $(CHECKS)/power_up/rtl.log || status=1; \
+	test $$status = 0 && echo "PASS power-up, rtl" || { echo "FAIL power-up, rtl"; exit 1; }
 
 # flat timing of the top with every tile, at each corner and mode
 FLAT_CORNERS = ss ff
