@@ -143,7 +143,9 @@ set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_core_n]
 set_false_path -hold -from [get_ports rst_core_n]
 # rst_reg_n enters at the west edge; its synchronizer samples it on clk_reg
 set_max_delay $register_period -ignore_clock_latency -from [get_ports rst_reg_n]
-# asynchronous input, no hold relation to clk_reg
+# the bridge's compute side samples rst_reg_n too, through a synchronizer on clk_core
+set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_reg_n] -to [get_clocks clk_core]
+# asynchronous input, no hold relation to clk_reg or clk_core
 set_false_path -hold -from [get_ports rst_reg_n]
 
 # register bridge crossings

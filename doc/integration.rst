@@ -441,7 +441,8 @@ of its clock, with no hold relation.
        kept.
    * - ``rst_reg_n``
      - 4 ``clk_reg`` cycles (16 ns)
-     - The register bridge's front end and ``reg_ack``.
+     - The register bridge's front end and ``reg_ack``. The bridge's compute
+       side takes no request while it is in effect.
 
 The reason for each length and the full lists are in Escalante-OIC plan,
 Clocks, resets and modes. At power-up both resets must stay low, with both

@@ -427,7 +427,11 @@ From the third ``clk_reg`` edge after ``rst_reg_n`` falls until it rises,
 bridge takes a request as soon as its synchronized reset has ended and it has
 seen the synchronized acknowledge low. A master that holds ``reg_req`` high
 through the register reset therefore starts a new access, and an access that
-the core had already performed is performed a second time.
+the core had already performed is performed a second time. The core can still
+perform an access in a cycle that begins up to the second ``clk_core`` edge
+after ``rst_reg_n`` falls. From the third edge until ``rst_reg_n`` rises it
+performs no access and drops one that it has not performed, so a request taken
+on the first two ``clk_reg`` edges after the fall is never performed.
 
 The core can still perform an access in a cycle that begins up to the third
 ``clk_core`` edge after ``rst_core_n`` falls, on the state of that cycle, and
@@ -778,16 +782,17 @@ which the core performs the access (Timing of writes).
      - Both pole sets clear to zero, and the first block after the reset
        restarts the branches.
    * - ``rst_reg_n`` before the core performed an access
-     - The core sees the request fall and drops the access, which is never
-       performed.
+     - The core drops the access from the third ``clk_core`` edge after
+       ``rst_reg_n`` falls, and it is never performed.
    * - ``rst_reg_n`` after the core performed an access
      - The effect stays and ``reg_ack`` clears. The bridge forwards no new
        request until it has seen the core's acknowledge fall.
    * - ``rst_core_n`` and ``rst_reg_n`` together
      - Each reset acts as it does alone, and the first access after both have
        ended is performed normally. An access that the core had not performed
-       is dropped if its request falls while the core is in reset, and is
-       otherwise performed once the core reset ends.
+       is dropped, as under ``rst_reg_n`` alone. It can only be performed if
+       the core reset ends before the third ``clk_core`` edge after
+       ``rst_reg_n`` falls.
    * - ``rst_core_n``, ``rst_reg_n`` or both while blocks with hits are sent
      - Under ``rst_reg_n`` alone no hit is lost. Under ``rst_core_n``, alone
        or with ``rst_reg_n``, the hits of blocks sent before the reset takes

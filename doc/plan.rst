@@ -747,9 +747,10 @@ OCV, and hold at SS and FF. The modes are ``func`` and ``shift``. In ``shift``
 both clock ports run at 10 ns (100 MHz) with ``scan_en`` high, and in ``func``
 ``scan_en`` is low.
 
-Each domain has its own active-low reset input (``rst_core_n``,
-``rst_reg_n``) and its own reset synchronizer, two flops that pass both edges
-of the reset. ASAP7's scan flops have no asynchronous reset, so every register
+Each domain has its own active-low reset input (``rst_core_n``, ``rst_reg_n``)
+and its own reset synchronizer, two flops that pass both edges of the reset.
+``rst_reg_n`` has a second synchronizer on ``clk_core`` in the register
+bridge. ASAP7's scan flops have no asynchronous reset, so every register
 resets synchronously. Data registers have no reset, while valid and live bits,
 the block-state loop, held on-counts, state machines, pointers and
 configuration registers do. The top pipelines the synchronized core reset to
@@ -776,17 +777,21 @@ their synchronizers.
      - Coefficient copies, capture buffer contents, the pass-through stages,
        and a register acknowledge already raised.
    * - ``rst_reg_n``
-     - The register bridge front end, its request and ``reg_ack``.
+     - The register bridge front end, its request and ``reg_ack``. The
+       bridge's compute side takes no request while it is in effect.
      - Everything in the ``clk_core`` domain, including the effect of an
        access already performed.
 
 A core reset alone leaves the register port and the pass-through running. The
 port holds a new access unperformed until the reset ends, and an access
 performed before the reset stays acknowledged while the reset clears its
-effect. A register reset alone leaves the compute domain running. The core sees
-the forwarded request fall and drops an access that it has not performed, and
-after its reset the bridge forwards no new request until it has seen the
-acknowledge fall.
+effect. The register block, the bridge's compute side, the LMS unit, the
+capture and the coefficient store take the synchronized core reset one edge
+late, all on the same edge, so that no hold on an access ends before the reset
+has stopped the access. A register reset alone leaves the compute domain
+running. The bridge's compute side sees the reset through its own synchronizer
+and drops an access that the core has not performed, and after its reset the
+bridge forwards no new request until it has seen the acknowledge fall.
 
 ``rst_core_n`` must stay low for at least 8 ``clk_core`` cycles. Two cover the
 reset synchronizer and two the lane reset pipeline, whose registers carry the
@@ -795,11 +800,14 @@ from any start state the reset must first fill them. The remaining four are
 margin, one of which absorbs the phase of the asynchronous edge, and keep the
 top and every tile in reset together for several cycles.
 
-``rst_reg_n`` must stay low for at least 4 ``clk_reg`` cycles. Two cover the
-front end's reset synchronizer, after which the request to the core is low.
-The other two hold it low for 8 ns, longer than the two to three ``clk_core``
-cycles (at most 2.4 ns) that the core's request synchronizer needs to see it
-fall, so an unperformed access is dropped before a new request can rise.
+``rst_reg_n`` must stay low for at least 4 ``clk_reg`` cycles. The front
+end's reset synchronizer clears the forwarded request on the third ``clk_reg``
+edge, at most 12 ns after the fall, and the core's request synchronizer sees
+it low at most 2.4 ns later. The compute side takes no request from the
+second ``clk_core`` edge after the fall until the second after the rise, at
+least 16.8 ns after the fall. A request and a held word left from power-up or
+from before the reset therefore never reach the register block, whichever
+reset rises first.
 
 The pass-through registers have no reset and flush in two cycles, so neither
 reset interrupts the adjacent channel.

@@ -2,7 +2,7 @@ module oic_lms
   import oic_pkg::*;
 (
   input  logic clk_core,
-  input  logic reset,
+  input  logic core_reset,
   input  logic start,
   output logic busy,
   output logic done,
@@ -76,6 +76,14 @@ module oic_lms
   logic [COEF_WIDTH-1:0] word_next;
   logic writing;
 
+  // Reset one edge after the core reset, as the register block and the bridge are. Busy falling
+  // an edge earlier would release a write that the update holds into the reset, which clears it.
+  logic update_reset;
+
+  always_ff @(posedge clk_core) begin
+    update_reset <= core_reset;
+  end
+
   assign phase = position[1:0];
   assign lane = position[4:2];
   assign picking = phase == 2'd0 && !position[13];
@@ -88,7 +96,7 @@ module oic_lms
   // The snapshot and step are taken in the cycle after start, so that start drives one register
   // and not the load of every state register.
   always_ff @(posedge clk_core) begin
-    if (reset) begin
+    if (update_reset) begin
       busy <= 1'b0;
       starting <= 1'b0;
       done <= 1'b0;
@@ -122,7 +130,7 @@ module oic_lms
   assign row_addr = row_count[7:0];
 
   always_ff @(posedge clk_core) begin
-    if (reset) begin
+    if (update_reset) begin
       row_request <= 1'b0;
       row_pending <= 1'b0;
       row_count <= '0;
@@ -162,7 +170,7 @@ module oic_lms
   end
 
   always_ff @(posedge clk_core) begin
-    if (reset) begin
+    if (update_reset) begin
       next_full <= 1'b0;
       current_full <= 1'b0;
     end else begin
@@ -217,7 +225,7 @@ module oic_lms
   assign reading = advance && phase == 2'd1 && pick_valid;
 
   always_ff @(posedge clk_core) begin
-    if (reset) begin
+    if (update_reset) begin
       master_request <= 1'b0;
       master_pending <= 1'b0;
     end else begin
@@ -296,7 +304,7 @@ module oic_lms
   assign writing = advance && phase == 2'd2 && update_valid;
 
   always_ff @(posedge clk_core) begin
-    if (reset) begin
+    if (update_reset) begin
       coef_write <= 1'b0;
     end else begin
       coef_write <= writing;

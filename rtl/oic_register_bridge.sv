@@ -106,6 +106,17 @@ module oic_register_bridge (
     bridge_reset <= core_reset;
   end
 
+  // The compute side takes no request while the register reset is in effect. Until that reset has
+  // cleared the forwarded request, the request and the held word can be left from power-up, and
+  // the core may leave its own reset first.
+  logic register_reset_core;
+
+  oic_reset_sync u_register_reset_core_sync (
+    .clk        (clk_core),
+    .reset_n_in (rst_reg_n),
+    .reset_out  (register_reset_core)
+  );
+
   oic_sync_bit u_request_sync (
     .clk      (clk_core),
     .data_in  (forward_request),
@@ -113,10 +124,10 @@ module oic_register_bridge (
   );
 
   // an access is dropped when the request falls before it is performed
-  assign capture = request_sync & ~acknowledge & ~access_valid;
+  assign capture = request_sync & ~register_reset_core & ~acknowledge & ~access_valid;
 
   always_ff @(posedge clk_core) begin
-    if (bridge_reset) begin
+    if (bridge_reset | register_reset_core) begin
       access_valid <= 1'b0;
     end else if (~request_sync | access_done) begin
       access_valid <= 1'b0;

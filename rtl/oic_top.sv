@@ -667,7 +667,7 @@ module oic_top
   // coefficient update
   oic_lms u_lms (
     .clk_core       (clk_core),
-    .reset          (core_reset),
+    .core_reset     (core_reset),
     .start          (update_start),
     .busy           (update_busy),
     .done           (update_done),

@@ -75,6 +75,13 @@ reason = "scan_in reaches only SI pins, which scan_en held low leaves unselected
 # resets
 [[crossing]]
 scheme = "reset"
+from = ["rst_reg_n"]
+to = ["u_register_bridge.u_register_reset_core_sync.first_stage"]
+modes = ["func"]
+reason = "rst_reg_n also enters the compute domain, through a two-flop synchronizer on clk_core that keeps the bridge's compute side from taking a request while the register reset is in effect"
+
+[[crossing]]
+scheme = "reset"
 from = ["rst_core_n", "rst_reg_n"]
 modes = ["func"]
 reason = "each asynchronous reset reaches only the first flop of its two-flop synchronizer, which gives its domain a synchronous reset"
