@@ -135,16 +135,15 @@ if {$mode eq "flow"} {
 }
 
 # resets
-# Both resets are asynchronous and reach only the first flop of their synchronizer, so they are
-# bounded to one period of the clock that samples them and have no hold relation to it.
+# Both resets are asynchronous and reach only the first flops of their synchronizers, so they
+# have no hold relation to the clocks that sample them. Each is bounded to one compute clock
+# period, which the minimum reset lengths allow for.
 # rst_core_n enters at the south centre; its synchronizer samples it on clk_core
 set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_core_n]
 # asynchronous input, no hold relation to clk_core
 set_false_path -hold -from [get_ports rst_core_n]
-# rst_reg_n enters at the west edge; its synchronizer samples it on clk_reg
-set_max_delay $register_period -ignore_clock_latency -from [get_ports rst_reg_n]
-# the bridge's compute side samples rst_reg_n too, through a synchronizer on clk_core
-set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_reg_n] -to [get_clocks clk_core]
+# rst_reg_n enters at the west edge; the bridge samples it on clk_reg and on clk_core
+set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_reg_n]
 # asynchronous input, no hold relation to clk_reg or clk_core
 set_false_path -hold -from [get_ports rst_reg_n]
 

@@ -617,3 +617,76 @@ global-route margin and the spare lattice.
        chip's crosstalk analysis reads.
      - Ground and coupling capacitance are compared per net as well.
      - ``scripts/compare_spef.py``.
+
+
+Release 2.3
+===========
+
+Release 2.3 changes the top's reset handling, so it had the same review. One
+independent pass read the specification, the plan's clocks and resets, the
+interface's reset rows, the changed RTL, constraints and crossing entries,
+and worked cases through each reset alone and both together in every phase of
+an access, power-up from random states in both orders of release, and scan,
+in simulation cycle by cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 33 30 24
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - K1
+     - minor
+     - The interface's row for both resets together says that an access the
+       core had not performed is performed only if the core reset ends before
+       the third ``clk_core`` edge after ``rst_reg_n`` falls. A write that
+       waits out a core reset is performed six edges after ``rst_core_n``
+       rises, and the compute side drops it from the third edge after
+       ``rst_reg_n`` falls, so whenever the resets overlap it is dropped and
+       the condition decides nothing.
+     - The row says that such an access is dropped.
+     - ``tests/reset_order_tb.sv`` with the core released 3 to 8 cycles
+       after ``rst_reg_n`` falls, an extra bench of the top's sign-off.
+   * - K2
+     - minor
+     - The plan said that a request left from power-up or from before the
+       register reset never reaches the register block. A write forwarded
+       before the fall is performed in a cycle that begins up to the second
+       ``clk_core`` edge after it, and from a random power-up state an access
+       is performed in the first cycle.
+     - The plan gives the edge from which the compute side takes no request,
+       and that the core reset clears what is performed before it at
+       power-up.
+     - ``make check-power-up`` and ``make check-xprop`` in both orders.
+   * - K3
+     - minor
+     - The constraints bounded ``rst_reg_n`` to 4 ns at the front end, so the
+       forwarded request could clear 16 ns after the fall and its
+       synchronized copy fall 18.4 ns after it, later than the 16.8 ns at
+       which the compute side could take a request again. With 3.95 ns on
+       that path in a copy of the bridge, 6 of 90 phases of the fall let the
+       dropped write reach the register block (it was not performed), and 30
+       left ``reg_ack`` high at the third ``clk_reg`` edge.
+     - ``rst_reg_n`` is bounded to one ``clk_core`` period at both
+       synchronizers, and the plan's derivation counts that bound (request
+       low in the core by 15.2 ns, no request taken before 17.6 ns).
+     - Sign-off's ``constrained`` and ``exceptions`` checks.
+   * - K4
+     - minor
+     - No locked run makes a register write that both resets meet, so the
+       mutant that holds the compute side's synchronizer of ``rst_reg_n``
+       inactive survives the testbench.
+     - An extra bench of the top abandons a write with a register reset while
+       the core is in reset.
+     - Sign-off's ``mutants`` check, where extra benches count outside a
+       release.
+   * - K5
+     - minor
+     - The plan's reset table said that ``rst_reg_n`` keeps everything in the
+       ``clk_core`` domain, and the integration notes that each reset reaches
+       only its own domain's synchronizer.
+     - Both corrected.
+     - \-

@@ -421,10 +421,11 @@ Resets
 ======
 
 Each reset is an asynchronous, active-low input that reaches only the first
-flop of its domain's two-flop synchronizer. The registers behind it reset
-synchronously, so both clocks must run while the resets are low. Inside the
-block each path from a reset port to its synchronizer is bounded to one period
-of its clock, with no hold relation.
+flops of two-flop synchronizers, ``rst_core_n`` one on ``clk_core`` and
+``rst_reg_n`` one on ``clk_reg`` and one on ``clk_core`` in the register
+bridge. The registers behind them reset synchronously, so both clocks must run
+while the resets are low. Inside the block each path from a reset port to a
+synchronizer is bounded to one ``clk_core`` period, with no hold relation.
 
 .. list-table::
    :header-rows: 1
@@ -448,18 +449,25 @@ The reason for each length and the full lists are in Escalante-OIC plan,
 Clocks, resets and modes. At power-up both resets must stay low, with both
 clocks running and ``scan_en`` low, until each has seen its minimum number of
 cycles. They may then rise in either order. The four-state simulation
-(``make check-xprop``, run 105) starts from unknown state in this way,
-releases each reset after exactly its minimum length, and finds ``dac_valid``
-known and low from the third ``clk_core`` edge and ``reg_ack`` from the third
-``clk_reg`` edge, on the RTL, the synthesized netlists and the routed
-netlists. A register access may start once ``rst_reg_n`` is high, and one that
-arrives while the core is still in reset is performed after the core reset
-ends.
+(``make check-xprop``) starts from unknown state in this way and releases the
+resets in both orders, once each after exactly its minimum length
+(``rst_core_n`` first) and once with ``rst_core_n`` held 3.2 ns past the
+release of ``rst_reg_n``. On the RTL, the synthesized netlists and the routed
+netlists it finds ``dac_valid`` known and low from the third ``clk_core`` edge
+and ``reg_ack`` from the third ``clk_reg`` edge, and then writes ``OBS_ALIGN``
+and reads it back with ``reg_ack`` and ``reg_rdata`` known. A directed
+simulation of the RTL (``make check-power-up``) starts with every flop at zero
+but the bridge's, which hold a forwarded write of 0x7FF to ``OBS_ALIGN``,
+releases both resets after their minimum lengths, and reads ``OBS_ALIGN`` at
+its reset value. A register access may start once ``rst_reg_n`` is high, and
+one that arrives while the core is still in reset is performed after the core
+reset ends.
 
 The coefficient copies have no reset, so after power-up software must write
-all 64 words before ``dac_corr`` carries a correction. The poles clear to
-zero and take effect once written and committed, and ``dac_code`` and
-``dac_corr`` are undefined for 32 cycles after ``rst_core_n`` rises (Escalante-OIC interface, Resets).
+all 64 words before ``dac_corr`` carries a correction. The poles clear to zero
+and take effect once written and committed, and ``dac_code`` and ``dac_corr``
+are undefined for 32 cycles after ``rst_core_n`` rises (Escalante-OIC
+interface, Resets).
 
 
 Scan

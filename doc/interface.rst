@@ -790,9 +790,7 @@ which the core performs the access (Timing of writes).
    * - ``rst_core_n`` and ``rst_reg_n`` together
      - Each reset acts as it does alone, and the first access after both have
        ended is performed normally. An access that the core had not performed
-       is dropped, as under ``rst_reg_n`` alone. It can only be performed if
-       the core reset ends before the third ``clk_core`` edge after
-       ``rst_reg_n`` falls.
+       is dropped, as under ``rst_reg_n`` alone.
    * - ``rst_core_n``, ``rst_reg_n`` or both while blocks with hits are sent
      - Under ``rst_reg_n`` alone no hit is lost. Under ``rst_core_n``, alone
        or with ``rst_reg_n``, the hits of blocks sent before the reset takes

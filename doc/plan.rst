@@ -759,8 +759,8 @@ tile leaves reset in the same cycle, one cycle after the ingress, as the tile
 input registers are one edge behind it. The active pole set, its broadcast
 copy and the block-state loop's pole copies have no reset of their own. While
 the reset is held they load the cleared shadow set in turn, within five cycles
-of the synchronized reset. The reset inputs are timed with a maximum delay to
-their synchronizers.
+of the synchronized reset. The reset inputs are timed with a maximum delay of
+one ``clk_core`` period to their synchronizers.
 
 .. list-table::
    :header-rows: 1
@@ -779,8 +779,8 @@ their synchronizers.
    * - ``rst_reg_n``
      - The register bridge front end, its request and ``reg_ack``. The
        bridge's compute side takes no request while it is in effect.
-     - Everything in the ``clk_core`` domain, including the effect of an
-       access already performed.
+     - The ``clk_core`` domain but for the bridge's access in progress, and
+       the effect of an access already performed.
 
 A core reset alone leaves the register port and the pass-through running. The
 port holds a new access unperformed until the reset ends, and an access
@@ -800,14 +800,17 @@ from any start state the reset must first fill them. The remaining four are
 margin, one of which absorbs the phase of the asynchronous edge, and keep the
 top and every tile in reset together for several cycles.
 
-``rst_reg_n`` must stay low for at least 4 ``clk_reg`` cycles. The front
-end's reset synchronizer clears the forwarded request on the third ``clk_reg``
-edge, at most 12 ns after the fall, and the core's request synchronizer sees
-it low at most 2.4 ns later. The compute side takes no request from the
-second ``clk_core`` edge after the fall until the second after the rise, at
-least 16.8 ns after the fall. A request and a held word left from power-up or
-from before the reset therefore never reach the register block, whichever
-reset rises first.
+``rst_reg_n`` must stay low for at least 4 ``clk_reg`` cycles. Its input is
+bounded to one ``clk_core`` period at both of its synchronizers. The front
+end's synchronizer clears the forwarded request on the third ``clk_reg`` edge,
+at most 12.8 ns after the fall, and the core's request synchronizer sees it
+low at most 2.4 ns later. The compute side takes no request from the third
+``clk_core`` edge after the fall until the third after the rise, at least 17.6
+ns after the fall. From that edge on, a request and a held word left from
+power-up or from before the reset therefore never reach the register block,
+whichever reset rises first. An access that the core performs at power-up
+before that edge comes from the unreset state, and the core reset, which is in
+effect then, clears it.
 
 The pass-through registers have no reset and flush in two cycles, so neither
 reset interrupts the adjacent channel.
