@@ -75,6 +75,7 @@ export SETUP_SLACK_MARGIN = 10
 export HOLD_SLACK_MARGIN = 4
 export ECO_HOLD_SLACK_MARGIN = 3
 export ECO_INPUT_HOLD_ALLOWANCE = 4
+export ECO_ROUNDS = 2
 
 # finishing; the typical corner serves the tile's typical timing view
 export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES)

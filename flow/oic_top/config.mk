@@ -118,6 +118,7 @@ export CTS_HOLD_REPAIR = 0
 export HOLD_SLACK_MARGIN = 12
 export ECO_HOLD_SLACK_MARGIN = 2
 export ECO_INPUT_HOLD_ALLOWANCE = 8
+export ECO_ROUNDS = 2
 
 # finishing: the tile's layout goes into the top's GDS, and M8 and M9 get a resistance for the
 # drop analysis

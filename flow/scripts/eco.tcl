@@ -128,135 +128,145 @@ proc net_pins { net } {
   return [lsort $names]
 }
 
-# room for new cells
-remove_fillers
-
-# cells and connections before the repair
-set old_cells [dict create]
-foreach inst [$block getInsts] {
-  dict set old_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-}
-set old_nets [dict create]
-foreach net [$block getNets] {
-  if { ![$net isSpecial] } {
-    dict set old_nets [$net getName] [net_pins $net]
-  }
-}
-
-# repair
-source $::env(FASTROUTE_TCL)
-set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
-  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
-global_route -start_incremental
-if { [dict get $before slew] + [dict get $before capacitance] + [dict get $before fanout] } {
-  repair_design
-}
-if { [dict get $before setup] } {
-  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
-}
-# Hold repair takes options of the place-and-route tool from the tools' make include, so that
-# an ECO pads only the ends that miss the margin.
-if { [dict get $before hold] + [dict get $before hold_short] } {
-  repair_timing -hold -hold_margin $::env(ECO_HOLD_SLACK_MARGIN) {*}[env_var_or_empty ECO_HOLD_REPAIR_OPTIONS] \
-    -verbose
-}
-
-# legalize only new, resized and moved cells, the others locked in place
-set changed_cells {}
-set added 0
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if { ![dict exists $old_cells $name] } {
-    lappend changed_cells $inst
-    incr added
-  } elseif { [dict get $old_cells $name] != [list [[$inst getMaster] getName] [$inst getLocation]] } {
-    lappend changed_cells $inst
-  } elseif { [$inst getPlacementStatus] in {PLACED FIRM} } {
-    lappend locked $inst [$inst getPlacementStatus]
-    $inst setPlacementStatus LOCKED
-  }
-}
-detailed_placement
-foreach {inst status} $locked {
-  $inst setPlacementStatus $status
-}
-check_placement -verbose
-
-# wires of the nets whose pins changed or moved
-set touched [dict create]
-foreach inst $changed_cells {
-  foreach iterm [$inst getITerms] {
-    if { [$iterm getNet] != "NULL" } {
-      dict set touched [[$iterm getNet] getName] 1
-    }
-  }
-}
-set rerouted 0
-foreach net [$block getNets] {
-  set name [$net getName]
-  if { [$net isSpecial] } {
-    continue
-  }
-  if { [dict exists $touched $name] || ![dict exists $old_nets $name] \
-         || [dict get $old_nets $name] != [net_pins $net] } {
-    if { [$net getWire] != "NULL" } {
-      odb::dbWire_destroy [$net getWire]
-    }
-    incr rerouted
-  }
-}
-puts [format "eco: %d cells added, %d resized or moved, %d nets to route again" \
-  $added [expr { [llength $changed_cells] - $added }] $rerouted]
-
-# incremental route of those nets
-global_route -end_incremental
-set drc_report $::env(REPORTS_DIR)/eco_drc.rpt
-file delete -force $drc_report
-set route_options "-verbose 1"
-if { [env_var_exists_and_non_empty DETAILED_ROUTE_ARGS] } {
-  set route_options $::env(DETAILED_ROUTE_ARGS)
-}
-detailed_route -output_drc $drc_report {*}$route_options
-if { ![file exists $drc_report] } {
-  error "eco: the router wrote no violation report"
-}
-set file [open $drc_report]
-set text [read $file]
-close $file
-set markers [regexp -all -line {^\s*violation type} $text]
-if { $markers == 0 && [string trim $text] != "" } {
-  error "eco: $drc_report holds no violation the script can read"
-}
-if { ![design_is_routed] } {
-  error "eco: nets are left unrouted"
-}
-set antennas [check_antennas]
-puts "eco: the router left $markers violations and $antennas antenna violations"
-
-# A failed round leaves its database under its own name, so that the final steps never
+# A failed stage leaves its database under its own name, so that the final steps never
 # take it up.
 proc failed { message } {
   write_db $::env(ECO_RESULTS_DIR)/eco_failed.odb
   error "eco: $message"
 }
-if { $markers + $antennas > 0 } {
-  failed "$markers routing and $antennas antenna violations remain, see $drc_report"
-}
 
-# fill and supplies
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
+# Each round repairs on the last extraction, routes the changed nets and extracts them. A second
+# round mends the few ends that the new wires leave under their targets, since the repair can only
+# estimate those wires.
+set rounds $::env(ECO_ROUNDS)
+for { set round 1 } { $round <= $rounds } { incr round } {
+  # room for new cells
+  remove_fillers
 
-# timing on the new wires
-extract_layout $results/6_1_fill.def $results/6_1_fill.spef
-read_parasitics $results/6_1_fill.spef
-set after [report_violations after]
-set short [dict get $after hold_short]
-dict unset after hold_short
-if { [total $after] > 0 } {
-  failed "[total $after] timing and limit violations remain over the corners"
+  # cells and connections before the repair
+  set old_cells [dict create]
+  foreach inst [$block getInsts] {
+    dict set old_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+  set old_nets [dict create]
+  foreach net [$block getNets] {
+    if { ![$net isSpecial] } {
+      dict set old_nets [$net getName] [net_pins $net]
+    }
+  }
+
+  # repair
+  source $::env(FASTROUTE_TCL)
+  set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+    -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+  global_route -start_incremental
+  if { [dict get $before slew] + [dict get $before capacitance] + [dict get $before fanout] } {
+    repair_design
+  }
+  if { [dict get $before setup] } {
+    repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
+  }
+  # Hold repair takes options of the place-and-route tool from the tools' make include, so that
+  # an ECO pads only the ends that miss the margin.
+  if { [dict get $before hold] + [dict get $before hold_short] } {
+    repair_timing -hold -hold_margin $::env(ECO_HOLD_SLACK_MARGIN) {*}[env_var_or_empty ECO_HOLD_REPAIR_OPTIONS] \
+      -verbose
+  }
+
+  # legalize only new, resized and moved cells, the others locked in place
+  set changed_cells {}
+  set added 0
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if { ![dict exists $old_cells $name] } {
+      lappend changed_cells $inst
+      incr added
+    } elseif { [dict get $old_cells $name] != [list [[$inst getMaster] getName] [$inst getLocation]] } {
+      lappend changed_cells $inst
+    } elseif { [$inst getPlacementStatus] in {PLACED FIRM} } {
+      lappend locked $inst [$inst getPlacementStatus]
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement
+  foreach {inst status} $locked {
+    $inst setPlacementStatus $status
+  }
+  check_placement -verbose
+
+  # wires of the nets whose pins changed or moved
+  set touched [dict create]
+  foreach inst $changed_cells {
+    foreach iterm [$inst getITerms] {
+      if { [$iterm getNet] != "NULL" } {
+        dict set touched [[$iterm getNet] getName] 1
+      }
+    }
+  }
+  set rerouted 0
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if { [$net isSpecial] } {
+      continue
+    }
+    if { [dict exists $touched $name] || ![dict exists $old_nets $name] \
+           || [dict get $old_nets $name] != [net_pins $net] } {
+      if { [$net getWire] != "NULL" } {
+        odb::dbWire_destroy [$net getWire]
+      }
+      incr rerouted
+    }
+  }
+  puts [format "eco: %d cells added, %d resized or moved, %d nets to route again" \
+    $added [expr { [llength $changed_cells] - $added }] $rerouted]
+
+  # incremental route of those nets
+  global_route -end_incremental
+  set drc_report $::env(REPORTS_DIR)/eco_drc.rpt
+  file delete -force $drc_report
+  set route_options "-verbose 1"
+  if { [env_var_exists_and_non_empty DETAILED_ROUTE_ARGS] } {
+    set route_options $::env(DETAILED_ROUTE_ARGS)
+  }
+  detailed_route -output_drc $drc_report {*}$route_options
+  if { ![file exists $drc_report] } {
+    error "eco: the router wrote no violation report"
+  }
+  set file [open $drc_report]
+  set text [read $file]
+  close $file
+  set markers [regexp -all -line {^\s*violation type} $text]
+  if { $markers == 0 && [string trim $text] != "" } {
+    error "eco: $drc_report holds no violation the script can read"
+  }
+  if { ![design_is_routed] } {
+    error "eco: nets are left unrouted"
+  }
+  set antennas [check_antennas]
+  puts "eco: the router left $markers violations and $antennas antenna violations"
+
+  if { $markers + $antennas > 0 } {
+    failed "$markers routing and $antennas antenna violations remain, see $drc_report"
+  }
+
+  # fill and supplies
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_placement -verbose
+
+  # timing on the new wires
+  extract_layout $results/6_1_fill.def $results/6_1_fill.spef
+  read_parasitics $results/6_1_fill.spef
+  set before [report_violations "after round $round"]
+  set short [dict get $before hold_short]
+  set failing [total [dict remove $before hold_short]]
+  if { $failing == 0 } {
+    break
+  }
+  if { $round == $rounds } {
+    failed "$failing timing and limit violations remain over the corners"
+  }
 }
 if { $short } {
   puts "eco: $short hold ends stay under the margin of $::env(ECO_HOLD_SLACK_MARGIN) ps, none failing"
