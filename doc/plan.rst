@@ -1361,11 +1361,14 @@ buffering, each repair only for the kind of violation found and aiming at the
 margins. New and changed cells are then legalized with all other cells locked,
 the wires of every net whose pins changed or moved are removed, and those nets
 are routed again incrementally. Fill and supply connections are restored, the
-layout is extracted again, and the violations are reported once more. The stage
+layout is extracted again, and the violations are reported once more. Where an
+end still fails, a second round repairs it on that extraction, since the first
+round's repair could only estimate its new wires. The stage
 writes its database as the input of the flow's final steps in a separate flow
 variant (``eco``), from which the flow writes the final database, DEF, netlist,
 parasitics and GDS. It fails, and hands nothing on, when the router leaves
-violations or when any timing or limit violation remains.
+violations or when any timing or limit violation remains after the second
+round.
 
 Extraction
 ----------
