@@ -1329,7 +1329,12 @@ The four-cycle loop is local to the spine's east end, but its input comes from
 the far end of the chain and its output drives all eight tiles. Both sides are
 pipelined, so they cost latency rather than wire. The clock tree keeps the
 spine registers and the tiles' internal registers within 30 ps of each other
-at the lane ports, and the eight tile clock pins within 20 ps.
+at the lane ports, and the eight tile clock pins within 20 ps. The tree
+builder gives each tile's clock pin a leaf buffer of its own but balances the
+tiles coarsely, and on one placement their pins arrived 22.7 ps apart at SS.
+After the tree, each tile's leaf buffer is therefore sized for the arrival
+nearest to the latest tile's at SS, and a tile that stays more than 3 ps early
+gets a second buffer at its pin, sized with the first.
 
 The pass-through and DAC output buses cross the spine and both tile rows
 between registers, within their port budgets of 440 ps and 360 ps. Every SRAM

@@ -84,6 +84,10 @@ export SCAN_ENABLE_LEAF_BUFFER = BUFx4_ASAP7_75t_L
 export PRE_CTS_TCL = $(FLOW_SCRIPTS_DIR)/clock_tree_setup.tcl
 export MEMORY_CELLS = fakeregfile_64x64 fakeram_256x128
 export MEMORY_CLOCK_BUFFERS = BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+# The tiles' leaf buffers are sized after the tree, and a second buffer is added where needed, so
+# that each tile's clock pin arrives within the tolerance of the latest one at the slow corner.
+export TILE_CLOCK_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+export TILE_CLOCK_TOLERANCE = 3
 export CTS_ARGS = -root_buf BUFx16f_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
                   -apply_ndr half $(CLOCK_TREE_LIMITS)
 export CLOCK_SKEW_LIMIT = 20

@@ -178,6 +178,116 @@ dict for {key memory} $memories {
     [expr { double([dict get $memory distance]) / [$block getDbUnitsPerMicron] }] $best_gap]
 }
 
+# The tree builder gives each tile's clock pin a leaf buffer of its own but balances the tiles
+# coarsely, so their pins can arrive more than 20 ps apart. Each tile's leaf buffer is sized for
+# the arrival nearest to that of the latest tile, and a tile still too early gets a second buffer
+# at its pin, sized with the first.
+set tile_pins {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if { ![$master isBlock] || [$master getName] in $::env(MEMORY_CELLS) } {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net == "NULL" || [$net getSigType] != "CLOCK" || ![$iterm isInputSignal] } {
+      continue
+    }
+    set leaf "NULL"
+    set sinks 0
+    foreach net_iterm [$net getITerms] {
+      if { [$net_iterm isOutputSignal] } {
+        set leaf [$net_iterm getInst]
+      } else {
+        incr sinks
+      }
+    }
+    if { $leaf == "NULL" || $sinks != 1 || ![is_buffer $leaf] } {
+      error "the clock pin [$inst getName]/[[$iterm getMTerm] getName] has no leaf buffer of its own"
+    }
+    lappend tile_pins [dict create pin "[$inst getName]/[[$iterm getMTerm] getName]" iterm $iterm \
+      leaf $leaf clock [get_name [lindex [get_property [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"] clocks] 0]]]
+  }
+}
+
+proc tile_arrivals { tile_pins } {
+  estimate_parasitics -placement
+  return [lmap tile $tile_pins { slow_arrival [dict get $tile pin] [dict get $tile clock] }]
+}
+
+if { [llength $tile_pins] } {
+  set buffers $::env(TILE_CLOCK_BUFFERS)
+  set tolerance $::env(TILE_CLOCK_TOLERANCE)
+  set arrivals [tile_arrivals $tile_pins]
+  set target [tcl::mathfunc::max {*}$arrivals]
+  puts [format "Tile clock pins before balancing: %s ps, spread %.1f ps." \
+    [join [lmap time $arrivals { format %.1f $time }] " "] [expr { $target - [tcl::mathfunc::min {*}$arrivals] }]]
+  set tile_index 0
+  foreach tile $tile_pins arrival $arrivals {
+    if { $arrival >= $target - $tolerance } {
+      continue
+    }
+    set leaf [dict get $tile leaf]
+    set stages [list $leaf]
+    set best_gap [expr { $arrival - $target }]
+    set best_masters [list [[$leaf getMaster] getName]]
+    foreach master $buffers {
+      $leaf swapMaster [[ord::get_db] findMaster $master]
+      estimate_parasitics -placement
+      set gap [expr { [slow_arrival [dict get $tile pin] [dict get $tile clock]] - $target }]
+      if { abs($gap) < abs($best_gap) } {
+        set best_gap $gap
+        set best_masters [list $master]
+      }
+    }
+
+    # a second buffer at the pin, driven by the leaf buffer
+    if { $best_gap < -$tolerance } {
+      set iterm [dict get $tile iterm]
+      set leaf_net [$iterm getNet]
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $buffers 0]] \
+        "clkbuf_tile_${tile_index}_[dict get $tile clock]"]
+      set net [odb::dbNet_create $block "clknet_tile_${tile_index}_[dict get $tile clock]"]
+      $net setSigType CLOCK
+      foreach buffer_iterm [$buffer getITerms] {
+        if { [$buffer_iterm isInputSignal] } {
+          $buffer_iterm connect $leaf_net
+        } elseif { [$buffer_iterm isOutputSignal] } {
+          $buffer_iterm connect $net
+        }
+      }
+      $iterm connect $net
+      lassign [center [$iterm getBBox]] x y
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      global_connect
+      lappend stages $buffer
+      foreach leaf_master $buffers {
+        $leaf swapMaster [[ord::get_db] findMaster $leaf_master]
+        foreach pin_master $buffers {
+          $buffer swapMaster [[ord::get_db] findMaster $pin_master]
+          estimate_parasitics -placement
+          set gap [expr { [slow_arrival [dict get $tile pin] [dict get $tile clock]] - $target }]
+          if { [llength $best_masters] == 1 || abs($gap) < abs($best_gap) } {
+            set best_gap $gap
+            set best_masters [list $leaf_master $pin_master]
+          }
+        }
+      }
+      incr tile_index
+    }
+    foreach stage $stages master $best_masters {
+      $stage swapMaster [[ord::get_db] findMaster $master]
+    }
+    puts [format "Clock pin %s: %s, %+.1f ps from the latest tile." [dict get $tile pin] \
+      [join $best_masters " and "] $best_gap]
+  }
+  set arrivals [tile_arrivals $tile_pins]
+  puts [format "Tile clock pins after balancing: %s ps, spread %.1f ps." \
+    [join [lmap time $arrivals { format %.1f $time }] " "] \
+    [expr { [tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals] }]]
+}
+
 # scan chains by clock leaf, before hold repair sees their links
 source [file join $::env(FLOW_SCRIPTS_DIR) scan_order.tcl]
 
