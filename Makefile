@@ -142,6 +142,9 @@ $$(call stamp,$(1),7_eco): | $$(call stamp,$(1),6_final)
 	$$(call flow,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=7_eco \
 		ECO_RESULTS_DIR=$(CURDIR)/$$(call final,$(1))
 	grep -h '^eco' build/$(1)/flow/logs/asap7/$(1)/base/7_eco.log
+	$$(call flow,$(1)) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=7_eco_slow \
+		ECO_PASS=slow CORNERS=slow ECO_RESULTS_DIR=$(CURDIR)/$$(call final,$(1))
+	grep -h '^eco' build/$(1)/flow/logs/asap7/$(1)/eco/7_eco_slow.log
 	$$(call flow,$(1)) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds
 	$$(call extract,$(1),$$(call final,$(1)))
 	$$(stage_done)

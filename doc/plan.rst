@@ -1286,7 +1286,12 @@ derived from that residual, measured end by end by ``make correlation`` and
   which the integration notes give the chip as its allowance for early
   arrival (J3). The ECO stage repairs them to its margin plus an allowance of
   their own (``ECO_INPUT_HOLD_ALLOWANCE``), which the constraints take off
-  every input's minimum delay in the ECO stage's timing only.
+  every input's minimum delay in the ECO stage's timing only. The constraints
+  give every corner the same minimum delay, so that allowance binds at FF. At
+  the top a second pass of the stage with the slow corner alone repairs the
+  inputs to an allowance for SS (``ECO_SLOW_INPUT_HOLD_ALLOWANCE``), since an
+  input that needed no buffer at FF kept 19.98 ps at SS on release 2.3's first
+  layout, under its floor.
 
 .. list-table::
    :header-rows: 1
@@ -1303,7 +1308,8 @@ derived from that residual, measured end by end by ``make correlation`` and
    * - Top
      - 11.50 ps (capture SRAMs' write data), 12 ps
      - scan links 1.00 + 0.59 ps at FF, 2 ps
-     - floor 8.57 ps at FF, residual 1.07 ps, allowance 8 ps
+     - floor 8.57 ps at FF, residual 1.07 ps, allowance 8 ps; floor 21.53 ps
+       at SS, residual -0.39 ps (run 111), allowance 20 ps
 
 The figures were measured on release 2.1's layouts with the new extraction.
 The release run measures them again on its own layouts and fails where a

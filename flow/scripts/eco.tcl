@@ -1,5 +1,15 @@
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 6_final.odb 6_final.sdc
+
+# A second pass of the stage, with the slow corner alone, repairs the inputs to their own
+# allowance at that corner, since the constraints give the inputs one minimum delay at every
+# corner. It starts from the first pass's results.
+set slow_pass [env_var_equals ECO_PASS slow]
+if { $slow_pass && ![env_var_exists_and_non_empty ECO_SLOW_INPUT_HOLD_ALLOWANCE] } {
+  puts "eco: the level has no slow-corner pass"
+  exit
+}
+set start [expr { $slow_pass ? "6_1_fill" : "6_final" }]
+load_design $start.odb $start.sdc
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
@@ -10,11 +20,13 @@ source [file join $::env(FLOW_SCRIPTS_DIR) routed_timing.tcl]
 
 # The inputs are repaired to the hold slack that the chip is given as its allowance for early
 # arrival, which lies above the ECO's margin for the other paths.
-if { [env_var_exists_and_non_empty ECO_INPUT_HOLD_ALLOWANCE] } {
+if { $slow_pass } {
+  set ::env(INPUT_HOLD_ALLOWANCE) $::env(ECO_SLOW_INPUT_HOLD_ALLOWANCE)
+} elseif { [env_var_exists_and_non_empty ECO_INPUT_HOLD_ALLOWANCE] } {
   set ::env(INPUT_HOLD_ALLOWANCE) $::env(ECO_INPUT_HOLD_ALLOWANCE)
 }
 
-set spef $::env(RESULTS_DIR)/6_final.spef
+set spef $::env(RESULTS_DIR)/$start.spef
 if { ![file exists $spef] } {
   error "eco: $spef is missing"
 }
@@ -109,9 +121,12 @@ proc total { counts } {
 set before [report_violations before]
 if { [total $before] == 0 } {
   puts "eco: nothing to repair, the routed database is passed on unchanged"
-  foreach {source target} {6_final.odb 6_1_fill.odb 6_final.sdc 6_1_fill.sdc 6_final.sdc 5_route.sdc} {
-    file copy -force $::env(RESULTS_DIR)/$source $results/$target
-    file mtime $results/$target [clock seconds]
+  if { !$slow_pass } {
+    foreach {source target} {6_final.odb 6_1_fill.odb 6_final.sdc 6_1_fill.sdc 6_final.sdc 5_route.sdc \
+                               6_final.spef 6_1_fill.spef} {
+      file copy -force $::env(RESULTS_DIR)/$source $results/$target
+      file mtime $results/$target [clock seconds]
+    }
   }
   exit
 }
