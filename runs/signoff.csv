@@ -35,19 +35,19 @@ oic_top,bench_cycles,15215
 oic_top,bench_samples_per_cycle,8
 oic_top,bench_window_end_ns,12138
 oic_top,bench_window_start_ns,8862
-oic_top,cell_area_um2,6074.23
+oic_top,cell_area_um2,5969.37
 oic_top,core_area_um2,38954.3
 oic_top,die_area_um2,71145.7
-oic_top,excepted_endpoints,15168
+oic_top,excepted_endpoints,15178
 oic_top,exceptions,11
-oic_top,hold_slack_ns,0.009039
-oic_top,max_delays_ns,14.8
+oic_top,hold_slack_ns,0.008313
+oic_top,max_delays_ns,10.8
 oic_top,period_ns,0.8
-oic_top,power_mw,138.685
-oic_top,setup_slack_ns,0.034994
-oic_top,synth_cells,29562
-oic_top,timed_endpoints,43890
-oic_top,wire_length_um,575608
+oic_top,power_mw,138.691
+oic_top,setup_slack_ns,0.039947
+oic_top,synth_cells,29578
+oic_top,timed_endpoints,43905
+oic_top,wire_length_um,580213
 oic_top-limit_saturation,bench_cycles,15215
 oic_top-limit_saturation,bench_samples_per_cycle,8
 oic_top-limit_saturation,bench_window_end_ns,12138
