@@ -16,9 +16,9 @@ function in Escalante-OIC plan.
 Releases
 ========
 
-Two releases serve the two grades of the chip, release 2.2 at 10 GS/s and
-release 1.2.1 at 9 GS/s. Release 2.2 replaces release 2.1, which replaced
-release 2.0, and the table keeps both for comparison. All four have the same
+Two releases serve the two grades of the chip, release 2.3 at 10 GS/s and
+release 1.2.1 at 9 GS/s. Release 2.3 replaces release 2.2, which replaced
+release 2.1, and the table keeps both for comparison. All four have the same
 ports, register map, pin order, layers, supplies and latency in cycles, and a
 release 1.2 driver works with all of them.
 
@@ -27,9 +27,9 @@ release 1.2 driver works with all of them.
    :widths: 16 21 21 21 21
 
    * - Figure
+     - Release 2.3
      - Release 2.2
      - Release 2.1
-     - Release 2.0
      - Release 1.2.1
    * - DAC rate, ``clk_core``
      - 10 GS/s, 800 ps (1.25 GHz)
@@ -37,24 +37,24 @@ release 1.2 driver works with all of them.
      - 10 GS/s, 800 ps (1.25 GHz)
      - 9 GS/s, 888.9 ps (1.125 GHz)
    * - Release run
-     - run 106, commit in the README's Releases
+     - run 113, commit in the README's Releases
+     - run 106, commit ``b93b58f``
      - run 100, commit ``d81dba5``
-     - run 95, commit ``601eadd``
      - run 81, commit ``9e52c06``
    * - Hand-off views
      - ``make handoff`` at the release commit
+     - ``make handoff`` at commit ``b93b58f``
      - ``make handoff`` at commit ``d81dba5``
-     - ``make handoff`` at commit ``601eadd``
      - ``make handoff`` at commit ``9e52c06``
    * - Outline
      - top 397.44 x 179.01 um, tile 90.72 x 35.64 um
-     - the same as release 2.2
-     - the same as release 2.2
+     - the same as release 2.3
+     - the same as release 2.3
      - top 395.712 x 177.12 um, tile 90.288 x 35.1 um
    * - Pin positions
      - Escalante-OIC interface, Pin order
-     - the same as release 2.2
-     - the same as release 2.2
+     - the same as release 2.3
+     - the same as release 2.3
      - the same order, with the centres of the interface document at commit
        ``9e52c06``
    * - Limit monitor
@@ -65,54 +65,58 @@ release 1.2 driver works with all of them.
    * - Spare cells
      - 21 clusters in the tile, 64 at the top (Spare cells and metal-only
        changes)
+     - 21 clusters in the tile, 64 at the top
      - 21 clusters in the tile, 72 at the top
      - none
-     - none
+   * - Register access across resets
+     - Escalante-OIC interface, Reset at the port
+     - a write held by an update is lost when a core reset meets the hold,
+       and an access left in the bridge at power-up can be performed
+     - the same as release 2.2
+     - the same as release 2.2
 
-Release 2.2 is the 10 GS/s grade and the main line, and it replaces release
-2.1 in place. The RTL (unchanged since commit ``36700a4``), function, outline,
-pins, pin order, port budgets and modes are the same, and the LEF pins, supply
-pins and pin order file of its views match release 2.1's exactly. For the chip
-it differs from release 2.1 in these points:
+Release 2.3 is the 10 GS/s grade and the main line, and it replaces release
+2.2 in place. Its outline, pins, pin order, port budgets and modes are the
+same, and the LEF pins, supply pins and pin order file of its views match
+release 2.2's exactly. For the chip it differs from release 2.2 in these
+points:
 
-- The parasitics of the views are the signed-off extraction (Hand-off views).
-  Release 2.1 handed off the router's own extraction, which read 11.5% more
-  net capacitance than sign-off's on release 2.1's tile and 7.6% on its top,
-  with a different split between ground and coupling capacitance.
-- The layouts of both levels are new. Hold is repaired to margins derived from
-  the measured difference between the flow's timing and sign-off's, and the
-  top's spare clusters stand at least half a lattice pitch apart, which leaves
-  64 clusters, 8 fewer than in release 2.1. Timing, power, clock arrivals, the
-  delays of the hand-off constraints, the drop and the scan chain lengths are
-  therefore given anew in these notes.
-- The clock tree paths of the Liberty views change with the new clock trees.
-  At SS those of the top are up to 4.6 ps shorter for ``clk_core`` and up to
-  2.1 ps shorter for ``clk_reg``, and the tile's change by at most 0.6 ps
-  (Clocks). A chip that balanced its clock tree to release 2.1's views must
-  balance it again to release 2.2's.
+- Register accesses across resets (Escalante-OIC interface, Reset at the port
+  and Requests that meet). A register write that an update holds stays
+  unacknowledged through a core reset and is performed after it, where
+  release 2.2 acknowledged it in the reset and lost it. The core performs no
+  access while the register reset is in effect, so after power-up, with the
+  resets released in either order, it performs no access that the master did
+  not make. ``rst_reg_n`` reaches a second synchronizer, on ``clk_core``, and
+  inside the block both reset inputs are bounded to one ``clk_core`` period.
+- The top's layout is new, and the tile's is release 2.2's. Timing, power,
+  clock arrivals, the delays of the hand-off constraints, the drop and the
+  scan chain lengths of the top are therefore given anew in these notes. The
+  tiles' clock pins are balanced after the clock tree (Clocks).
+- The clock tree paths of the top's Liberty views change with its new clock
+  tree, ``clk_reg`` by up to 18.0 ps at SS and 11.0 ps at FF (Clocks). The
+  tile's do not change. A chip that balanced its clock tree to release 2.2's
+  views must balance it again to release 2.3's.
 
 The hold slack of the block's inputs, which is the chip's allowance for early
 arrival, is at least release 2.1's at each corner at the top's sign-off (Port
-budgets). Release 2.1's figures are those of these notes at commit
-``714c5ba``, and release 2.0's at commit ``167dbf7``.
+budgets). Release 2.2's figures are those of these notes at commit
+``0cf1723``, and release 2.1's at commit ``714c5ba``.
 
-The outline of releases 2.0 to 2.2 is larger than release 1.2.1's and the
+The outline of releases 2.0 to 2.3 is larger than release 1.2.1's and the
 pins move with it, so none of them can replace release 1.2.1 in place. Release
 1.2.1 remains the 9 GS/s chip's hand-off until that chip takes the new
 outline. It builds from its commit, and its figures are those of these notes
 at commit ``dd7bb43``, which recorded it. A netlist closed at 800 ps also
 meets 888.9 ps.
 
-The figures in the rest of this document are those of release 2.2. Its
-layouts are those of run 105, the release candidate, which passed sign-off at
-both levels (``SIGNOFF PASS``) together with the project's own checks and both
-equivalence proofs (record *Release 2.2 extraction correlation*). Run 106, its
-release run, is one ``make signoff SIGNOFF_FLAGS=--release`` of a fresh clone
-of the release commit with an empty build folder. It rebuilds both
-layouts with the same routed DEF and netlist at each level and signs them off
-under the release bars, together with the project's own checks and both
-equivalence proofs. Figures that rest on the SRAMs' generated views are
-estimates (Estimates).
+The figures in the rest of this document are those of release 2.3. Its
+layouts are those of run 113, its release run, which is one ``make signoff
+SIGNOFF_FLAGS=--release`` of a fresh clone of the release commit with an empty
+build folder. It signs both layouts off under the release bars, together with
+the project's own checks and both equivalence proofs (record *Release 2.3
+reset mends*). Figures that rest on the SRAMs' generated views are estimates
+(Estimates).
 
 
 Instances
@@ -173,7 +177,7 @@ and ``build/handoff/oic_tile``.
        sign-off extracts it, and equals sign-off's file in every net (total,
        ground and coupling capacitance and resistance), which ``make
        correlation`` checks. The router's own extraction, which read 11.5%
-       more net capacitance at the tile and 7.8% more at the top on these
+       more net capacitance at the tile and 7.7% more at the top on these
        layouts, is no longer handed off.
    * - Constraints
      - ``LEVEL_MODE_CORNER.sdc`` for the modes ``func`` and ``shift`` and
@@ -214,7 +218,9 @@ that mean, so the files need no ``-reference_pin`` or internal pin name. The
 head of each file names its reference register. A maximum input delay is the
 budget plus the late arrival there and a minimum input delay the early
 arrival. A maximum output delay is the budget less the late arrival and a
-minimum output delay the early arrival negated.
+minimum output delay the early arrival negated. The figures below are those of
+the hand-off constraints written on run 111's layouts, whose clock arrivals
+equal those of the release run's (``make check-clocks``).
 
 .. list-table::
    :header-rows: 1
@@ -227,24 +233,24 @@ minimum output delay the early arrival negated.
      - Late
    * - ``clk_core``
      - SS
-     - ``u_lms.pick_error[6]``
-     - 296.917 ps
-     - 344.201 ps
+     - ``u_capture.obs_word[60]``
+     - 292.891 ps
+     - 338.998 ps
    * - ``clk_core``
      - FF
-     - ``u_lms.branch[0].u_branch.gain_change[7]``
-     - 178.589 ps
-     - 205.535 ps
+     - ``u_block_state.g_branch[2].state[0][15]``
+     - 174.013 ps
+     - 201.262 ps
    * - ``clk_reg``
      - SS
-     - ``u_register_bridge.reg_rdata[20]``
-     - 116.075 ps
-     - 138.749 ps
+     - ``u_register_bridge.forward_request``
+     - 135.193 ps
+     - 154.517 ps
    * - ``clk_reg``
      - FF
-     - ``u_register_bridge.held_wdata[20]``
-     - 67.648 ps
-     - 79.803 ps
+     - ``u_register_bridge.reg_rdata[23]``
+     - 77.952 ps
+     - 91.466 ps
 
 The functional ports then carry these delays in ``oic_top_func_ss.sdc`` and
 ``oic_top_func_ff.sdc`` (the ``shift`` files give the same numbers for these
@@ -260,32 +266,32 @@ ports).
      - FF, maximum and minimum
    * - ``smp_valid``, ``smp_code``
      - input 320 ps
-     - 664.201, 296.917 ps
-     - 525.535, 178.589 ps
+     - 658.998, 292.891 ps
+     - 521.262, 174.013 ps
    * - ``thru_in_valid``, ``thru_in_data``
      - input 440 ps
-     - 784.201, 296.917 ps
-     - 645.535, 178.589 ps
+     - 778.998, 292.891 ps
+     - 641.262, 174.013 ps
    * - ``obs_valid``, ``obs_data``
      - input 400 ps
-     - 744.201, 296.917 ps
-     - 605.535, 178.589 ps
+     - 738.998, 292.891 ps
+     - 601.262, 174.013 ps
    * - ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata``
      - input 1.8 ns
-     - 1,938.749, 116.075 ps
-     - 1,879.803, 67.648 ps
+     - 1,954.517, 135.193 ps
+     - 1,891.466, 77.952 ps
    * - ``dac_valid``, ``dac_code``, ``dac_corr``
      - output 360 ps
-     - 15.799, -296.917 ps
-     - 154.465, -178.589 ps
+     - 21.002, -292.891 ps
+     - 158.738, -174.013 ps
    * - ``thru_out_valid``, ``thru_out_data``
      - output 440 ps
-     - 95.799, -296.917 ps
-     - 234.465, -178.589 ps
+     - 101.002, -292.891 ps
+     - 238.738, -174.013 ps
    * - ``reg_ack``, ``reg_rdata``
      - output 1.8 ns
-     - 1,661.251, -116.075 ps
-     - 1,720.197, -67.648 ps
+     - 1,645.483, -135.193 ps
+     - 1,708.534, -77.952 ps
 
 The input budgets assume a BUFx4_ASAP7_75t_L driving each input, and the
 output budgets a load of 10 fF on each output, about 50 um of wire to an input
@@ -299,9 +305,10 @@ arrival on every input, so it needs no hold time from outside beyond that. An
 input launched by a ``clk_core`` or ``clk_reg`` edge must not change at the
 block's pin before that edge reaches the reference register (its early
 arrival above). The hold slack of the inputs is all the margin that an input
-has for arriving early, and release 2.2 keeps at least release 2.1's at each
-corner at the top's sign-off, so a chip built to release 2.1 keeps its
-margin.
+has for arriving early. Release 2.1's figures at each level's sign-off are
+the floors that ``make check-hold-margin`` holds later releases to, so that a
+chip built to release 2.1 keeps its margin: 21.53 ps at SS and 8.57 ps at FF
+at the top, and 20.75 ps at SS and 5.01 ps at FF in the tile.
 
 .. list-table:: Worst input hold
    :header-rows: 1
@@ -311,23 +318,25 @@ margin.
      - Corner
      - Sign-off
      - Flat timing
-     - Release 2.1
+     - Release 2.2
    * - ``oic_top``
      - FF
-     - +9.04 ps, ``reg_wdata[10]`` to ``u_register_bridge.held_wdata[10]``
-     - +9.04 ps, the same path
-     - +8.6 ps at sign-off, +9.1 ps flat, ``smp_code[103]`` to
-       ``u_ingress.input_code[6][7]``
+     - +9.31 ps, ``reg_wdata[28]`` to ``u_register_bridge.held_wdata[28]``
+     - +9.31 ps, the same path
+     - +9.04 ps at sign-off, +9.04 ps flat, ``reg_wdata[10]`` to
+       ``u_register_bridge.held_wdata[10]``
    * - ``oic_top``
      - SS
-     - +26.16 ps, ``reg_wdata[10]`` to ``u_register_bridge.held_wdata[10]``
-     - +21.55 ps, ``smp_code[95]`` to ``u_ingress.input_code[5][15]``
-     - +21.53 ps at sign-off
+     - +23.69 ps, ``smp_code[124]`` to ``u_ingress.input_code[7][12]``
+     - +24.49 ps, the same path
+     - +26.16 ps at sign-off, ``reg_wdata[10]`` to
+       ``u_register_bridge.held_wdata[10]``, +21.55 ps flat,
+       ``smp_code[95]`` to ``u_ingress.input_code[5][15]``
    * - ``oic_tile``
      - FF
      - +6.13 ps, ``lane_coef_data[34]`` to ``u_correction.coefficient[34]``
      - \-
-     - +5.0 ps at sign-off
+     - +6.13 ps at sign-off
    * - ``oic_tile``
      - SS
      - +20.75 ps, ``lane_pole_power[23]`` to
@@ -339,10 +348,11 @@ Flat timing counts the budgets from the mean arrival over every register of
 the block, tiles included, and the top's sign-off from the mean over the top's
 own registers, so the two readings differ. The chip drives only the top's
 inputs, and its allowance is the smaller of the two readings at each corner,
-+9.0 ps at FF and +21.5 ps at SS. At FF the flat reading is 0.06 ps below
-release 2.1's. In flat timing the tile's inputs are paths inside the block,
-so the table gives no flat figure for them. The tile's ``scan_in`` ports are
-counted with the scan links and read +15.4 ps at SS and +7.2 ps at FF.
++9.3 ps at FF and +23.7 ps at SS, at or over every floor
+(``make check-hold-margin``, run 113). In flat timing the tile's inputs are
+paths inside the block, so the table gives no flat figure for them. The tile's
+``scan_in`` ports are counted with the scan links and read +15.4 ps at SS and
++7.2 ps at FF.
 
 
 Clocks
@@ -352,15 +362,15 @@ Both clocks enter as ports and are buffered inside the block. ``clk_core``
 enters at the centre of the south edge and feeds the top's registers, the
 eight tile clock pins and a separate buffer at each SRAM. ``clk_reg`` enters
 on the west edge and feeds only the register bridge's front end. The
-arrivals below are the clock report's (``make check-clocks``, run 105,
+arrivals below are the clock report's (``make check-clocks``, run 113,
 routed and extracted), each the midpoint of a register's early and late
 arrival. They count from the input of the BUFx4_ASAP7_75t_L that the
-constraints place in front of each clock port. On release 2.1's layouts the
-flow's stage report of the routed top, which reads the tiles as their views,
-gave the top's registers within 0.1 ps of these figures and the tile clock
-pins 2.0 to 2.3 ps earlier (release 2.1). The spare flops are ``clk_core``
-registers like any other (Spare cells and metal-only changes), 128 at the top
-and 42 in each tile.
+constraints place in front of each clock port. On the same layouts the flow's
+stage report of the routed top, which reads the tiles as their views, gives
+the top's registers within 0.1 ps of these figures at SS and 0.6 ps at FF,
+and the tile clock pins 1.9 to 2.5 ps earlier. The spare flops are
+``clk_core`` registers like any other (Spare cells and metal-only changes),
+128 at the top and 42 in each tile.
 
 .. list-table::
    :header-rows: 1
@@ -369,21 +379,21 @@ and 42 in each tile.
    * - Clock and sinks
      - SS
      - FF
-   * - ``clk_core``, the top's 7,214 registers
-     - 303.1 to 333.5 ps, mean 320.7 ps
-     - 182.6 to 200.4 ps, mean 192.2 ps
+   * - ``clk_core``, the top's 7,217 registers
+     - 304.5 to 331.5 ps, mean 316.1 ps
+     - 178.3 to 197.9 ps, mean 187.7 ps
    * - ``clk_core``, the tiles' 18,208 registers
-     - 297.9 to 328.7 ps
-     - 181.0 to 202.2 ps
+     - 306.2 to 329.6 ps
+     - 181.8 to 205.4 ps
    * - ``clk_core``, the eight tile clock pins
-     - 159.5 to 176.6 ps
-     - 99.4 to 111.3 ps
+     - 167.6 to 176.4 ps
+     - 99.0 to 114.2 ps
    * - ``clk_reg``, 87 registers
-     - 126.9 to 129.3 ps, mean 127.4 ps
-     - 73.0 to 75.7 ps, mean 73.7 ps
+     - 143.8 to 147.9 ps, mean 144.9 ps
+     - 83.4 to 86.9 ps, mean 84.7 ps
 
-The tile clock pins lie within 17.1 ps of each other at SS and 11.9 ps at FF,
-and the top's registers at the lane ports lie within 19.9 ps (SS) and 10.0 ps
+The tile clock pins lie within 8.8 ps of each other at SS and 15.2 ps at FF,
+and the top's registers at the lane ports lie within 15.7 ps (SS) and 21.1 ps
 (FF) of the mean arrival inside the tile that they serve.
 
 The Liberty views are written without the input driver, so their clock tree
@@ -397,19 +407,19 @@ paths start at the clock pin itself. For a rising clock with a transition of
    * - View and clock pin
      - SS, minimum and maximum
      - FF, minimum and maximum
-     - Change from release 2.1, SS and FF
+     - Change from release 2.2, SS and FF
    * - ``oic_top_func``, ``clk_core``
-     - 280.2, 329.9 ps
-     - 173.7, 203.3 ps
-     - -4.6, -1.4 ps and -0.2, -0.5 ps
+     - 283.4, 324.2 ps
+     - 170.6, 205.2 ps
+     - +3.2, -5.7 ps and -3.1, +1.9 ps
    * - ``oic_top_func``, ``clk_reg``
-     - 102.2, 112.5 ps
-     - 64.0, 70.3 ps
-     - -1.5, -2.1 ps and -1.1, -3.2 ps
+     - 118.7, 130.5 ps
+     - 74.3, 81.3 ps
+     - +16.5, +18.0 ps and +10.3, +11.0 ps
    * - ``oic_tile_func``, ``clk_core``
      - 134.0, 157.3 ps
      - 81.0, 95.9 ps
-     - -0.4, -0.6 ps and -0.1, +0.2 ps
+     - none
 
 The ``shift`` views carry the same paths. Each view holds them as a table
 over the pin's transition, from 0 to about 300 ps. Because the views start at
@@ -475,7 +485,7 @@ Scan
 
 The block has full scan with muxed scan flops and 48 chains, which never mix
 clock domains. The chain lengths are those traced from the routed netlists of
-run 105, and they count the spare flops, which are links of the
+run 113, and they count the spare flops, which are links of the
 ``clk_core`` chains (Spare cells and metal-only changes).
 
 .. list-table::
@@ -499,7 +509,7 @@ run 105, and they count the spare flops, which are links of the
      - ``clk_reg``
      - 87
 
-A load of all 25,498 flops takes 569 shift cycles. The scan shift simulation
+A load of all 25,501 flops takes 569 shift cycles. The scan shift simulation
 (``make check-scan``) shifted 697 cycles, the longest chain and 128 more,
 through every chain of both levels and passed. In the ``shift`` mode
 ``scan_en`` is high and both clock ports run at 10 ns (100 MHz). ``scan_in``
@@ -602,20 +612,20 @@ these notes.
      - lattice over the spine, denser within 120 um of the west edge, and
        one cluster beside each group of hop pins
      - 64
-     - 768, 1.81% of 42,317
-     - 24.35 um (at most 25 um)
+     - 768, 1.87% of 41,135
+     - 24.52 um (at most 25 um)
 
 The largest distance is the Manhattan distance from a standard cell of the
 level to the nearest spare of a function, the largest over all cells and
 functions, as ``make check-spares`` measures it on the routed layout (run
-105). It is set by the XOR2 in the tile and by the buffer at the top. Every
+113). It is set by the XOR2 in the tile and by the buffer at the top. Every
 standard cell of the top stands in the spine. No two clusters stand closer
 than half the pattern's pitch, centre to centre, and the closest pairs are
 11.07 um apart in the tile and 11.04 um at the top. A lattice point of the
 top that falls on a memory moves along its lattice row or column, and it is
 dropped where no place is left. Release 2.1 kept such points beside the
-capture SRAMs and the master copy, a few micrometres apart, and release 2.2
-drops 8 of them. The tables below give the spare cells of each level by
+capture SRAMs and the master copy, a few micrometres apart, and releases 2.2
+and 2.3 drop 8 of them. The tables below give the spare cells of each level by
 function and the lower left corner of each cluster in the level's own frame,
 as ``scripts/check_spares.py`` writes them from the routed DEF. The clusters
 of the upper row of tiles are mirrored with the tile (Instances).
@@ -649,8 +659,8 @@ A metal-only change is made on a copy of the release's routed database and
 only rewires spare cells. No cell is added, removed, moved or resized, and
 the fill, base layers, pins and outline stay as the release put them. Each
 level has one rehearsed change, made by ``make rehearsals`` on release 2.1
-and again on release 2.2. The rehearsals are not part of
-release 2.2, whose spares are all unused. A change runs in these steps:
+and again on release 2.2. The rehearsals are not part of release 2.3, whose
+spares are all unused. A change runs in these steps:
 
 #. The change to the RTL and the testbench, and to the reference model where
    it needs one, is a patch ``eco/NAME/NAME.patch``. Make applies it with
@@ -717,8 +727,12 @@ with the patched RTL then rests on sign-off's comparison of the netlist with
 the RTL, which on release 2.1 proved 6,905 of 7,227 registers and found no
 difference in the rest over 64 random runs of 20,000 cycles.
 
-The table gives the rehearsals made on release 2.2's layouts (run 105), whose
-layouts the release run rebuilds.
+The table gives the rehearsals made on release 2.2's layouts (run 105). The
+tile's was signed off again on release 2.3's tile (run 111), whose layout is
+release 2.2's, with the same figures. The top's has not yet been made on
+release 2.3's top: on run 111's layout it took the same spares, rerouted 19
+nets, passed the scan shift with the used flop in chain 37 (480 flops), and
+was stopped before its sign-off ended.
 
 .. list-table:: Rehearsals on release 2.2
    :header-rows: 1
@@ -798,20 +812,20 @@ and ``make check-ir-budget`` sums the two levels' sign-off figures.
      - Limit
    * - VDD
      - 0.046%
-     - 0.866%
-     - 0.912%
+     - 0.865%
+     - 0.911%
      - 2%
    * - VSS
      - 0.046%
-     - 0.852%
-     - 0.898%
+     - 0.850%
+     - 0.896%
      - 2%
 
-The top's worst point reads 6.06 mV on VDD and 5.96 mV on VSS, both at the
+The top's worst point reads 6.05 mV on VDD and 5.95 mV on VSS, both at the
 lane 7 coefficient SRAM (``u_coef_lane7.u_macro``), and the tile's worst
 reads 0.32 mV on either rail. The top's drop rests on the SRAMs' power and is
 an estimate. Power was read at TT and 1.25 GHz on the bench's sustained
-workload, which sends eight valid samples a cycle (sign-off of run 105).
+workload, which sends eight valid samples a cycle (sign-off of run 113).
 
 .. list-table::
    :header-rows: 1
@@ -924,7 +938,7 @@ falling arc. A gate whose ``ENA`` or ``SE`` is held at 1, as ``SE`` is
 throughout ``shift``, would otherwise pass no rising edge, and the registers
 behind it would go untimed.
 
-Flat timing of run 105 passed in both modes:
+Flat timing of run 113 passed in both modes:
 
 .. list-table::
    :header-rows: 1
@@ -936,26 +950,26 @@ Flat timing of run 105 passed in both modes:
      - Into lane 4 from the hop register, setup
    * - SS, func
      - +24.7 ps
-     - +21.1 ps
-     - +75.3 ps
+     - +20.9 ps
+     - +67.9 ps
    * - SS, shift
-     - +6,109.7 ps
-     - +21.1 ps
+     - +6,093.8 ps
+     - +20.9 ps
      - \-
    * - FF, func
-     - +215.7 ps
+     - +190.5 ps
      - +7.0 ps
      - \-
    * - FF, shift
-     - +6,430.9 ps
+     - +6,422.3 ps
      - +7.0 ps
      - \-
 
 The worst flat hold at FF is a scan link inside the tiles
 (``u_partial_sum.u_line.store[4].entry[29]`` to
 ``u_partial_sum.u_line.store[3].entry[29]``, equal in every copy), and at SS
-the write data of the code capture SRAM (``u_capture.code_write_data[102]``
-to ``u_capture_code.u_macro/wd_in[102]``).
+the write data of a capture SRAM (``u_capture.code_write_data[109]`` to
+``u_capture_code.u_macro/wd_in[109]``).
 
 
 Timing with the hand-off views
@@ -965,11 +979,15 @@ Timing with the hand-off views
 hand-off netlist, Liberty views, SPEF and constraints, as the chip's timer
 would, and compares its worst slacks with those that the same session reads
 with the project's constraints. The reading equals sign-off's to 0.001 ps in
-every hold figure and in setup at SS in the ``func`` mode. Setup at FF, where
-the worst paths are the top's pass-through inputs with over 200 ps to spare,
-reads 0.15 ps more, and setup in ``shift`` up to 0.6 ps more.
+setup at SS in the ``func`` mode, in hold at FF and in every figure of the
+tile. At the top the sign-off command's SDC procedure takes a different
+register near the mean arrival in the two sessions, so the budgets count from
+slightly different clock arrivals. On run 111's layouts hold at SS, then set
+by an input (``smp_code[123]``), read 0.86 ps more, setup at FF, where the
+worst paths are the top's pass-through inputs with over 190 ps to spare, 0.52
+ps more, and setup in ``shift`` up to 1.2 ps more.
 
-.. list-table:: Worst slack read back from the hand-off files, and sign-off's
+.. list-table:: Worst slack read back from the hand-off files, and sign-off's, run 111
    :header-rows: 1
    :widths: 20 20 20 20 20
 
@@ -979,15 +997,15 @@ reads 0.15 ps more, and setup in ``shift`` up to 0.6 ps more.
      - Setup, FF
      - Hold, FF
    * - ``oic_top``, func
-     - +34.994 ps, +34.994 ps
-     - +21.058 ps, +21.058 ps
-     - +216.192 ps, +216.046 ps
-     - +9.039 ps, +9.039 ps
+     - +39.947 ps, +39.947 ps
+     - +20.844 ps, +19.984 ps
+     - +195.560 ps, +195.042 ps
+     - +8.313 ps, +8.313 ps
    * - ``oic_top``, shift
-     - +6,141.412 ps, +6,140.815 ps
-     - +21.058 ps, +21.058 ps
-     - +6,457.052 ps, +6,456.907 ps
-     - +9.039 ps, +9.039 ps
+     - +6,146.865 ps, +6,145.682 ps
+     - +20.844 ps, +19.984 ps
+     - +6,464.303 ps, +6,463.785 ps
+     - +8.313 ps, +8.313 ps
    * - ``oic_tile``, func
      - +19.096 ps, +19.096 ps
      - +15.362 ps, +15.362 ps
@@ -1000,11 +1018,11 @@ reads 0.15 ps more, and setup in ``shift`` up to 0.6 ps more.
      - +6.130 ps, +6.131 ps
 
 The flow's own timing reads the same parasitics as sign-off. ``make
-correlation`` sets the ECO stage's slack at every end beside sign-off's. The table gives the largest differences,
-the flow's slack less sign-off's, so a positive figure means that the flow
-reads more slack.
+correlation`` sets the ECO stage's slack at every end beside sign-off's. The
+table gives the largest differences, the flow's slack less sign-off's, so a
+positive figure means that the flow reads more slack.
 
-.. list-table:: The flow's timing against sign-off, run 105
+.. list-table:: The flow's timing against sign-off, run 113
    :header-rows: 1
    :widths: 22 26 26 26
 
@@ -1025,17 +1043,17 @@ reads more slack.
      - +1.2 to -6.6 ps
      - -4.6 to -11.7 ps
    * - ``oic_top``, setup at SS
-     - +0.5 to -17.0 ps
-     - +0.4 to -0.4 ps
-     - -12.9 to -38.1 ps
+     - +0.4 to -19.1 ps
+     - +0.1 to -3.5 ps
+     - -14.9 to -42.1 ps
    * - ``oic_top``, hold at SS
-     - +0.5 to -26.3 ps
-     - +0.4 to -1.8 ps
-     - -7.9 to -38.1 ps
+     - +0.4 to -24.3 ps
+     - -0.4 to -3.1 ps
+     - -14.9 to -42.0 ps
    * - ``oic_top``, hold at FF
-     - +0.3 to -13.8 ps
-     - +0.3 to -1.7 ps
-     - -4.2 to -21.2 ps
+     - +0.3 to -13.5 ps
+     - +0.5 to -0.1 ps
+     - -9.3 to -24.0 ps
 
 Port paths differ most, because the flow chooses the reference register of
 each port budget over both corners at once and sign-off at each corner alone.
@@ -1072,9 +1090,9 @@ are generated from it with the ratios of the kit's cells, about 1.5 to SS and
 0.75 to FF (Escalante-OIC plan, Memories). Each figure that rests on these
 views is therefore an estimate: the slack of each SRAM path, the clock arrival
 at the SRAMs, the SRAMs' power and the top's drop. Among them is the thinnest
-hold at FF of an SRAM path at the top's sign-off, +11.6 ps into the write data
-of lane 3's coefficient SRAM (``u_coef_store.g_copy[3].data[30]`` to
-``u_coef_lane3.u_macro/wdata_in[30]``, run 105).
+hold at FF of an SRAM path at the top's sign-off, +15.9 ps into the write data
+of lane 2's coefficient SRAM (``u_coef_store.g_copy[2].data[11]`` to
+``u_coef_lane2.u_macro/wdata_in[11]``, run 113).
 
 
 Open items
@@ -1092,11 +1110,12 @@ Open items
   driver on its own, so the clock report and the Liberty views' clock tree
   paths are not reconciled.
 - The metal-only procedure was rehearsed once at each level, on copies of
-  release 2.1's layouts (runs 97 and 98). Run 107 makes both rehearsals
-  again on release 2.2's. A change whose nearest cluster has no free spare of a
-  function left takes one from the next cluster out, while ``make
-  check-spares`` measures the distance to the nearest spare of each function,
-  used or not.
+  release 2.1's layouts (runs 97 and 98), and again on release 2.2's (run
+  107). On release 2.3 only the tile's rehearsal has been made again (run
+  111), and the top's is still to be signed off on its new layout. A change
+  whose nearest cluster has no free spare of a function left takes one from
+  the next cluster out, while ``make check-spares`` measures the distance to
+  the nearest spare of each function, used or not.
 - Where the equivalence checker cannot decide the routed netlist of a
   metal-only change against the synthesis of the changed RTL, as at the top's
   rehearsal, the match with the RTL rests on a partial proof and random

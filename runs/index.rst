@@ -1113,6 +1113,66 @@ its cell count where the stage gave no area.
      - 0, 0
      - 2,036.0 and 6,037.5
      - `032-release-2.2-extraction-correlation.rst`_
+   * - 108
+     - top, release 2.2's RTL with the renewed locked testbench and the new reset tests
+     - bench: test=resets_core fails (LMS_STEP read 0, expected 9); power-up simulation fails (an unrequested write performed); four-state reset on the synthesized top fails with rst_core_n released first
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - `033-release-2.3-reset-mends.rst`_
+   * - 109
+     - both, reset mends, rst_reg_n bounded to one core period at the compute side only
+     - sign-off of the top, every check passed but levels (the tile's own run not beside it); not recorded
+     - +19.1, +27.6
+     - 0
+     - +6.1, +9.7
+     - 0
+     - 0, 0
+     - 2,036.0 and 6,117.5 (sign-off)
+     - `033-release-2.3-reset-mends.rst`_
+   * - 110
+     - both, rst_reg_n bounded to one core period at both synchronizers
+     - ECO stage failed (one input 0.2 ps under its allowance), closed by its new second round; clock report failed (tile clock pins 23.3 ps apart at SS)
+     - +14.9, +46.3 (flow)
+     - 0
+     - +3.3, +2.4 (flow)
+     - 0
+     - 0, 0
+     - 2,036 and 5,931 (flow)
+     - `033-release-2.3-reset-mends.rst`_
+   * - 111
+     - both, tile clock pins balanced after the tree
+     - sign-off, SIGNOFF PASS at both levels, figures recorded; every project check passed but check-hold-margin (a top input at +19.98 ps at SS, floor 21.53 ps)
+     - +19.1, +39.9
+     - 0
+     - +6.1, +8.3
+     - 0
+     - 0, 0
+     - 2,036.0 and 5,932.7
+     - `033-release-2.3-reset-mends.rst`_
+   * - 112
+     - both, second ECO pass at SS for the top's inputs
+     - layout; one buffer added and two nets rerouted at the top; sign-off stopped for the release run
+     - +14.9, +39.5 (flow)
+     - 0
+     - +3.3, +1.3 (flow)
+     - 0
+     - 0, 0
+     - 2,036.0 and 5,932.7
+     - `033-release-2.3-reset-mends.rst`_
+   * - 113
+     - both, clean clone of ``b282698`` (release 2.3)
+     - make signoff SIGNOFF_FLAGS=--release, SIGNOFF PASS at both levels, checks, correlation, hold margins at SS and FF and proofs passed, layouts equal to run 112
+     - +19.1, +39.9
+     - 0
+     - +6.1, +8.3
+     - 0
+     - 0, 0
+     - 2,036.0 and 5,932.7
+     - `033-release-2.3-reset-mends.rst`_
 
 .. _001-trial-synthesis.rst: 001-trial-synthesis.rst
 .. _002-first-placement.rst: 002-first-placement.rst
@@ -1146,3 +1206,4 @@ its cell count where the stage gave no area.
 .. _030-release-2.0-closure.rst: 030-release-2.0-closure.rst
 .. _031-release-2.1-spare-cells.rst: 031-release-2.1-spare-cells.rst
 .. _032-release-2.2-extraction-correlation.rst: 032-release-2.2-extraction-correlation.rst
+.. _033-release-2.3-reset-mends.rst: 033-release-2.3-reset-mends.rst
