@@ -127,7 +127,7 @@ export ECO_ROUNDS = 2
 # The constraints give the inputs one minimum delay at both corners, so the allowance above binds
 # at FF, and an input with no hold buffer kept 19.98 ps at SS against release 2.1's 21.53 ps. A
 # second pass of the ECO stage at SS alone repairs the inputs to 20 ps above the margin there,
-# 22 ps in the stage's timing, which reads the inputs at SS up to 0.39 ps worse than sign-off.
+# 22 ps in the stage's timing, which read every input at SS at least 0.39 ps worse than sign-off.
 export ECO_SLOW_INPUT_HOLD_ALLOWANCE = 20
 
 # finishing: the tile's layout goes into the top's GDS, and M8 and M9 get a resistance for the
